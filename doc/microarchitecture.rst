@@ -30,6 +30,10 @@ Response queue     ``response_queue``      per-QP response order, READ packets
 Egress builder     ``roce_tx``             ACK, NAK, FLUSH, READ, ATOMIC and ARP frames
 ================== ======================= ==========================================
 
+A register stage with a skid entry sits between the MAC's receive FIFO and
+the ingress parser, because the FIFO reads its last entry from LUT RAM
+without a register.
+
 Every request leaves the transport as a ``command_t`` and travels the whole
 chain in arrival order, including those that are dropped, refused or
 duplicated. This keeps one owner for each ordered resource. The channel front
@@ -162,11 +166,15 @@ two-flop synchronizers.
 entry is ready unless it is a pending FLUSH, waits for an atomic result, or
 is a READ whose next packet is not the one presented by the read engine
 (sections 5.3 and 6.2). The queue sends the oldest ready entry that has no
-older unsent entry of the same QP. ``roce_tx`` builds the
+older unsent entry of the same QP. A sent entry leaves the queue, and its
+QP's chain is updated, in the cycle after the take, and no new choice is
+made in that cycle. ``roce_tx`` builds the
 frame, asking the transport for the QP's ``remote_t``. A register stage with
 a skid entry sits between the queue and the egress builder. A staged
 response is held back while the power-fail latch is set or the lane is
-stopped, and the lane clear discards it.
+stopped, and the lane clear discards it. A READ response frame that is being
+built when the lane clear comes is finished with zero payload words and an
+inverted ICRC, because the clear empties the read engine that feeds it.
 
 4 Register Ports
 ================

@@ -685,7 +685,10 @@ set. It runs as follows.
    FLUSH, response and cached atomic result of the lane is invalidated.
    Responses not yet sent, pending FLUSHes among them, are never sent. A
    response frame already handed to the MAC before step 1 still leaves,
-   because only a power fail empties the MAC's transmit FIFO.
+   because only a power fail empties the MAC's transmit FIFO. A READ
+   response frame whose payload the clear removes is completed at its
+   full length, with zero bytes for the payload not yet sent and an
+   inverted ICRC, so the requester drops it.
 4. The lane clears its failed state and accepts requests again once every
    unit has finished clearing, which is reported by STATUS.
 

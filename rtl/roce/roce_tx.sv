@@ -8,6 +8,7 @@ module roce_tx
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,
 
   // The QP index has already selected the remote record
   /* verilator lint_off UNUSEDSIGNAL */
@@ -163,9 +164,13 @@ module roce_tx
   logic [31:0]  source_word;
   logic         source_icrc;
   logic         source_stalled;
+  logic         abandoned;
 
+  // A lane clear empties the read engine and its return FIFO, so a frame in
+  // progress gets zero words for the rest of its payload and a wrong ICRC,
+  // which makes the requester drop it.
   assign source_icrc    = in_body && in_icrc;
-  assign source_stalled = in_body && in_payload && !read_payload_valid;
+  assign source_stalled = in_body && in_payload && !read_payload_valid && !abandoned;
 
   always_comb begin
     source_word = 32'd0;
@@ -179,7 +184,7 @@ module roce_tx
         default: source_word = {vlan_tci, frame_arp ? ETHERTYPE_ARP : ETHERTYPE_IPV4};
       endcase
     else if (in_payload)
-      source_word = read_payload_data;
+      source_word = abandoned ? 32'd0 : read_payload_data;
     else if (frame_arp)
       case (body_index)
         4'd0: source_word = 32'h0001_0800;
@@ -217,6 +222,7 @@ module roce_tx
   logic         staged_first;
   logic         staged_crc;
   logic         staged_icrc;
+  logic         staged_spoil;
   logic         staged_last;
   logic [31:0]  staged_mask;
   logic [31:0]  staged_value;
@@ -237,11 +243,11 @@ module roce_tx
   assign generator_load = building && (!staged_valid || staged_consume) && !source_stalled;
 
   // Payload words wait in the read engine's buffer and leave one per beat
-  assign read_payload_ready = generator_load && in_body && in_payload && !rst;
+  assign read_payload_ready = generator_load && in_body && in_payload && !abandoned && !rst;
 
   // The ICRC word is filled in here, after the word before it has entered
   // the CRC on its way out
-  assign staged_value   = staged_icrc ? icrc_wire(crc) : staged_word;
+  assign staged_value   = staged_icrc ? icrc_wire(crc) ^ {32{staged_spoil}} : staged_word;
 
   always_ff @(posedge clk) begin
     // Accept
@@ -289,6 +295,14 @@ module roce_tx
     end
     count_tx_arp <= arp_take;
 
+    // Abandon
+    if (response_take)
+      abandoned <= clear;
+    else if (arp_take)
+      abandoned <= 1'b0;
+    else if (clear && building && !frame_arp)
+      abandoned <= 1'b1;
+
     // Generate
     if (generator_load) begin
       staged_valid <= 1'b1;
@@ -296,6 +310,7 @@ module roce_tx
       staged_first <= !in_body && header_index == 3'd0;
       staged_crc   <= in_body && !frame_arp && !source_icrc;
       staged_icrc  <= source_icrc;
+      staged_spoil <= abandoned;
       staged_last  <= in_body && (frame_arp ? body_index == last_word : in_icrc);
       staged_mask  <= in_body && !in_payload ? icrc_mask({5'd0, body_index}) : 32'd0;
       if (!in_body) begin
@@ -354,6 +369,7 @@ module roce_tx
       frame_full   <= 1'b0;
       prefer_arp   <= 1'b0;
       count_tx_arp <= 1'b0;
+      abandoned    <= 1'b0;
     end
   end
 

@@ -193,18 +193,22 @@ module channel_dispatch
   // --------------------------------------------------------------------------
   // Drain credits
   // --------------------------------------------------------------------------
+  // The headroom before this cycle's take comes from registers only, so
+  // the take decision passes one subtraction on its way to the count.
   logic [11:0] taken;
-  logic [11:0] taken_next;
+  logic [11:0] take_count;
+  logic [11:0] headroom;
 
-  assign taken_next = taken + (credit_take ? {3'd0, credit_count} : 12'd0);
+  assign take_count = credit_take ? {3'd0, credit_count} : 12'd0;
+  assign headroom   = 12'(DRAIN_CREDITS) - taken + credits_returned;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
       taken             <= '0;
       credits_available <= 12'(DRAIN_CREDITS);
     end else begin
-      taken             <= taken_next;
-      credits_available <= 12'(DRAIN_CREDITS) - (taken_next - credits_returned);
+      taken             <= taken + take_count;
+      credits_available <= headroom - take_count;
     end
 
 `ifdef VERILATOR

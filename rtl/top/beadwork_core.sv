@@ -86,6 +86,9 @@ module beadwork_core
     frame_beat_t rx_beat;
     logic        rx_valid;
     logic        rx_ready;
+    frame_beat_t lane_rx_beat;
+    logic        lane_rx_valid;
+    logic        lane_rx_ready;
     frame_beat_t tx_beat;
     logic        tx_valid;
     logic        tx_ready;
@@ -132,14 +135,29 @@ module beadwork_core
       .count_rx_clock_loss (statistics_event[port][17])
     );
 
+    // The receive FIFO reads its skid entry from LUT RAM without a
+    // register, and the lane's packet checks start on the same beat, so
+    // the beat is registered where it leaves the MAC.
+    stream_register #(.WIDTH($bits(frame_beat_t))) rx_stage (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .clear      (1'b0),
+      .in_data    (rx_beat),
+      .in_valid   (rx_valid),
+      .in_ready   (rx_ready),
+      .out_data   (lane_rx_beat),
+      .out_valid  (lane_rx_valid),
+      .out_ready  (lane_rx_ready)
+    );
+
     lane_core lane (
       .clk                     (core_clk),
       .rst                     (core_rst),
       .sram_clk                (sram_clk),
       .sram_rst                (sram_rst),
-      .rx_beat                 (rx_beat),
-      .rx_valid                (rx_valid),
-      .rx_ready                (rx_ready),
+      .rx_beat                 (lane_rx_beat),
+      .rx_valid                (lane_rx_valid),
+      .rx_ready                (lane_rx_ready),
       .tx_beat                 (tx_beat),
       .tx_valid                (tx_valid),
       .tx_ready                (tx_ready),

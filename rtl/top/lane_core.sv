@@ -573,6 +573,7 @@ module lane_core
   roce_tx egress (
     .clk               (clk),
     .rst               (lane_rst),
+    .clear             (lane_clear),
     .response          (egress_response),
     .remote            (egress_remote),
     .response_valid    (egress_valid),

@@ -180,11 +180,14 @@ module response_queue
   logic                     packet_held;
   logic                     taken;
   logic                     freeing;
+  logic                     releasing;       // the entry taken last cycle leaves
+  logic [RESPONSE_BITS-1:0] release_slot;
   logic [SLOTS-1:0]         freed;
 
   // Some entry is the oldest whenever one is eligible, so the choice needs
-  // no wait for the age comparison
-  assign pick_valid   = out_step == OUT_IDLE && !stop && !lane_clear && |eligible;
+  // no wait for the age comparison. While the last entry taken is being
+  // released, the chains are not yet up to date and no choice is made.
+  assign pick_valid   = out_step == OUT_IDLE && !releasing && !stop && !lane_clear && |eligible;
   assign header       = header_t'(fill[143:72]);
   assign egress_valid = presented && !stop && packet_held;
   assign taken        = egress_valid && egress_ready;
@@ -192,7 +195,7 @@ module response_queue
   // A READ entry leaves with its last packet
   assign freeing          = taken && (!choice_read || read_view_part == PART_LAST
                                                    || read_view_part == PART_ONLY);
-  assign freed            = freeing ? SLOTS'(1) << choice_slot : '0;
+  assign freed            = releasing ? SLOTS'(1) << release_slot : '0;
   assign read_packet_take = taken && choice_read;
 
   assign egress_response.kind         = response_kind_t'(slot_kind[choice_slot]);
@@ -263,9 +266,15 @@ module response_queue
     // a packet is withdrawn.
     packet_held <= !choice_read || read_named[choice_slot];
 
+    // The slot state and the chains are updated one cycle after the take,
+    // so that the take decision does not reach every slot's chain flags.
+    releasing    <= freeing;
+    release_slot <= choice_slot;
+
     if (rst || lane_clear) begin
       out_step  <= OUT_IDLE;
       presented <= 1'b0;
+      releasing <= 1'b0;
     end
   end
 
@@ -305,7 +314,7 @@ module response_queue
   assign linked         = linking ? SLOTS'(1) << staged_slot : '0;
   assign tail           = same_qp_staged & valid & ~has_later;
   assign tail_any       = |tail;
-  assign tail_chosen    = tail[choice_slot];
+  assign tail_chosen    = tail[release_slot];
   assign staged_done    = flush_done_valid && flush_done_slot == staged_slot;
 
   assign incoming.psn      = response.psn;
@@ -455,7 +464,7 @@ module response_queue
         ready[i]     <= 1'b0;
         has_later[i] <= 1'b0;
       end
-      if (has_earlier[i] && freeing && earlier[i] == choice_slot)
+      if (has_earlier[i] && releasing && earlier[i] == release_slot)
         has_earlier[i] <= 1'b0;
       if (flush_done_valid && flush_done_slot == RESPONSE_BITS'(i) && valid[i])
         ready[i] <= 1'b1;
@@ -477,7 +486,7 @@ module response_queue
         slot_qp[i]     <= staged_qp;
         // An entry that leaves in this cycle holds back nothing. The tail
         // is one entry at most, so the take joins only at the end.
-        has_earlier[i] <= tail_any && !(freeing && tail_chosen);
+        has_earlier[i] <= tail_any && !(releasing && tail_chosen);
         earlier[i]     <= encode(tail);
         has_later[i]   <= 1'b0;
       end

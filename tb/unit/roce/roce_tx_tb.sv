@@ -33,6 +33,7 @@ module roce_tx_tb;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        clear = 1'b0;
 
   response_t   response = '0;
   remote_t     remote = '0;
