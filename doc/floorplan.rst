@@ -6,7 +6,7 @@ beadwork-rnic Floorplan
 ========
 
 The design is placed by nextpnr-ecp5 with the static placer, and only the
-SRAM read capture flops are held in regions. Everything else is placed
+SRAM read capture flops are placed by the flow. Everything else is placed
 freely. The placement that met every clock on the committed seed is shown
 in the run record Complete Design, Place and Route of Runs A and B, where
 each tile is coloured by the clock of its flops: the core clock fills the
@@ -19,32 +19,33 @@ and its SRAM channel on one side (channel 0 on the left banks 6 and 7,
 channel 1 on the right banks 2 and 3), as the beadwork-rnic Pin and Bank
 Plan gives. The management block serves both lanes from the bottom banks.
 
-2 Region Constraints
-====================
+2 Placement Constraints
+=======================
 
-The regions are made by the pre-place script of the flow and are listed
-below.
+The pre-place script of the flow binds each SRAM read capture flop, the
+flop on ``sram_capture_clk`` whose data comes from a DQ pad, to the first
+logic column beside its pad row (column 2 on the left, column 124 on the
+right), in the slice of the same letter as the pad. This keeps the
+pad-to-flop delay short and the same from run to run, because nextpnr does
+not time a path from a pad.
 
-=================== ================================================ =======
-Region              Cells                                            Use
-=================== ================================================ =======
-``capture_x*_y*``   SRAM read capture flops on ``sram_capture_clk``  always
-                    whose data comes from a DQ pad, six logic
-                    columns from the side I/O column and two rows
-                    above and below the pad row
-``lane0_half``      every logic, flop, RAM and block RAM cell of     option
+The optional lane regions are listed below. They are made only with
+``FLOW_FLOORPLAN=lanes``.
+
+=================== ================================================
+Region              Cells
+=================== ================================================
+``lane0_half``      every logic, flop, RAM and block RAM cell of
                     lane 0, columns 1 to 68
-``lane1_half``      the same for lane 1, columns 58 to 125           option
-=================== ================================================ =======
+``lane1_half``      the same for lane 1, columns 58 to 125
+=================== ================================================
 
-The two lane halves are made only with ``FLOW_FLOORPLAN=lanes``.
-
-The capture regions keep the pad-to-flop delay short and the same from run
-to run, because nextpnr does not time a path from a pad. They were four
-columns and one row wide until two of four seeds of the complete design
-stalled in strict legalisation, and none has stalled since they were
-widened. The routed capture path stays within 1.45 ns against its 5.30 ns
-bound (beadwork-rnic Interface Timing Budgets, section 3.3).
+Until run C of the complete design the capture flops were held in small
+regions instead. With regions, the static placer's strict legalisation ran
+without end on four of the twelve seeds of runs A to C (seeds 1 and 4 of run
+A, seeds 2 and 3 of run C). On the netlist of run C, seeds 2 and 3 passed
+legalisation in about eight minutes both with the flops bound and with no
+capture constraint at all, so the regions were the cause.
 
 The lane halves were tried on the design before READ and the atomics were
 built. They gave no gain on the core clock on the same seed and are off by

@@ -3,14 +3,14 @@
 # =============================================================================
 
 # nextpnr-ecp5 runs this with --pre-place. It does not time a path from a pad
-# to a flop, so without a region the placer may put a capture flop anywhere
+# to a flop, so unless it is bound the placer may put a capture flop anywhere
 # and the read budget would move from one run to the next.
 
 import os
 
 CAPTURE_CLOCK = "$glbnet$sram_capture_clk"
-REACH         = 2      # tiles above and below the pad row
-COLUMNS       = 6      # logic columns next to the I/O column
+FIRST_COLUMN  = 2      # logic column beside the left I/O column
+LAST_COLUMN   = 124    # logic column beside the right I/O column
 
 # -----------------------------------------------------------------------------
 # Find each capture flop and its pad
@@ -39,24 +39,29 @@ if not captures:
     print("place_capture: no SRAM read capture in this design, capture bound not checked")
 
 # -----------------------------------------------------------------------------
-# One region per pad row
+# One flop beside each pad
 # -----------------------------------------------------------------------------
-regions = set()
+# Each flop is bound to the first logic column of its pad row, in the slice
+# that matches the pad's letter. Small regions made the static placer's
+# strict legalisation loop without end on some seeds, and a bound flop is
+# not legalised at all.
+bound = set()
 for flop, pad, bel in captures:
     column, row = (int(part[1:]) for part in bel.split("/")[:2])
+    letter = bel.split("/")[2][-1]
     if column == 0:
-        first, last = 1, COLUMNS
+        logic_column = FIRST_COLUMN
     elif column == 126:
-        first, last = 126 - COLUMNS, 125
+        logic_column = LAST_COLUMN
     else:
         raise RuntimeError(f"capture pad {pad} at {bel} is not on a side edge")
-    region = f"capture_x{column}_y{row}"
-    if region not in regions:
-        ctx.createRectangularRegion(region, first, row - REACH, last, row + REACH)
-        regions.add(region)
-    ctx.constrainCellToRegion(flop, region)
+    target = f"X{logic_column}/Y{row}/SLICE{letter}.FF0"
+    if target in bound:
+        raise RuntimeError(f"capture flops {flop} and another share {target}")
+    bound.add(target)
+    ctx.cells[flop].setAttr("BEL", target)
 
-print(f"place_capture: {len(captures)} capture flops held in {len(regions)} regions")
+print(f"place_capture: {len(captures)} capture flops bound beside their pads")
 
 # -----------------------------------------------------------------------------
 # Lane halves
