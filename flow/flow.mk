@@ -50,8 +50,6 @@ pinplan-check:
 # -----------------------------------------------------------------------------
 # Lint
 # -----------------------------------------------------------------------------
-# Icarus cannot parse the full design (inside expressions, struct patterns),
-# so design-lint elaborates it in Verilator only
 FLOW_ICARUS ?= 1
 
 lint:
@@ -128,7 +126,7 @@ design:
 .PHONY: design-lint design-pack-check
 
 design-lint:
-	$(MAKE) --no-print-directory lint FLOW_FILE_LIST=flow/design.f FLOW_DIR=$(BUILD)/design-lint FLOW_ICARUS=0
+	$(MAKE) --no-print-directory lint FLOW_FILE_LIST=flow/design.f FLOW_DIR=$(BUILD)/design-lint
 
 design-pack-check:
 	test -s $(BUILD)/design/$(FLOW_TOP).json

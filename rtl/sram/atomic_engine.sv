@@ -189,8 +189,9 @@ module atomic_engine
         else if (begin_valid)               state_next = ENGINE_READ;
 
       ENGINE_SEARCH:
-        if (found)          state_next = found_cover ? ENGINE_FORWARD : ENGINE_WAIT;
-        else if (walk_done) state_next = ENGINE_READ;
+        if (found && found_cover) state_next = ENGINE_FORWARD;
+        else if (found)           state_next = ENGINE_WAIT;
+        else if (walk_done)       state_next = ENGINE_READ;
 
       ENGINE_WAIT:
         if (overlap_retired) state_next = ENGINE_READ;

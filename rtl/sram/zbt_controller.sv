@@ -230,7 +230,8 @@ module zbt_controller
   always_comb begin
     slot = SLOT_IDLE;
     if (issue)                                                  slot = SLOT_WRITE;
-    else if (slot_read)                                         slot = mode_engine ? SLOT_ENGINE_READ : SLOT_FETCH;
+    else if (slot_read && mode_engine)                          slot = SLOT_ENGINE_READ;
+    else if (slot_read)                                         slot = SLOT_FETCH;
     else if (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND]) slot = SLOT_FORWARD;
   end
 
@@ -346,7 +347,9 @@ module zbt_controller
   end
 
   // OE is low in the two cycles after each read command, while the SRAM
-  // drives its data
+  // drives its data. The address moves only with a command, because the
+  // queue's entry memory is read before its first write and the address of
+  // an idle cycle would be unknown in simulation.
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
       sram_address         <= '0;
@@ -363,7 +366,8 @@ module zbt_controller
       sram_write_enable_n  <= !command_write;
       sram_byte_write_n    <= command_count ? ~read_data[35:32] : 4'hF;
       sram_output_enable_n <= !(port_read || port_read_delayed);
-      sram_address         <= command_addr;
+      if (command_write || command_read)
+        sram_address       <= command_addr;
       port_read            <= command_read;
       port_read_delayed    <= port_read;
     end
@@ -432,18 +436,18 @@ module zbt_controller
     logic cancel;
   } read_tag_t;
 
-  read_tag_t   tags [READ_CYCLES + 1];
-  read_tag_t   tag_out;
-  logic [31:0] captured_data;
+  read_tag_t [READ_CYCLES:0] tags;
+  read_tag_t                 tag_out;
+  logic [31:0]               captured_data;
 
   always_ff @(posedge sram_clk) begin
     if (sram_rst) begin
       for (int i = 0; i <= READ_CYCLES; i++) tags[i] <= '0;
     end else begin
-      tags[0] <= '{read:   command_read,
-                   engine: command_kind == SLOT_ENGINE_READ,
-                   last:   command_last,
-                   cancel: command_cancel};
+      tags[0].read   <= command_read;
+      tags[0].engine <= command_kind == SLOT_ENGINE_READ;
+      tags[0].last   <= command_last;
+      tags[0].cancel <= command_cancel;
       for (int i = 1; i <= READ_CYCLES; i++) tags[i] <= tags[i-1];
     end
     captured_data <= {sram_dq_in[34:27], sram_dq_in[25:18], sram_dq_in[16:9], sram_dq_in[7:0]};
