@@ -150,7 +150,11 @@ reached the target.
 realigns it to the channel word address, and pushes one
 ``channel_command_t`` followed by ``word_count`` data words into the
 channel's command FIFO. A record with no copy only advances ``payload_free``.
-It keeps the credit count and returns ``credits_available``. It places the
+It keeps the credit count and returns ``credits_available``, which follows a
+take from the second cycle after it. The stale count of the cycle between
+is never used for a take, because a credited record is copied or sent for
+at least one cycle and the front end takes no record meanwhile. A Verilator
+assertion checks that no two takes come in adjacent cycles. It places the
 drain marker when the power-fail latch is set and no copy is in progress.
 
 ``sram_channel`` pops commands in the SRAM clock, appends them to the ordered

@@ -108,9 +108,11 @@ module mgmt_statistics #(
 
   assign event_flat = events;
 
+  // Both accumulators are chosen from registered indices, and the late bus
+  // read only picks one of the two
   assign snapshot         = !counter_read;
   assign select_index     = counter_read ? read_index : scan_index;
-  assign pending_selected = pending[select_index];
+  assign pending_selected = counter_read ? pending[read_index] : pending[scan_index];
 
   // An event in the cycle of a snapshot or read stays in the accumulator
   always_ff @(posedge clk) begin

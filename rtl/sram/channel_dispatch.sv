@@ -193,20 +193,23 @@ module channel_dispatch
   // --------------------------------------------------------------------------
   // Drain credits
   // --------------------------------------------------------------------------
-  // The headroom before this cycle's take comes from registers only, so
-  // the take decision passes one subtraction on its way to the count.
+  // A take reaches the count one cycle late, so the take decision ends in a
+  // register. The stale count is never used for a take, because a credited
+  // record is copied or sent for at least one cycle, and the front end takes
+  // no record meanwhile (asserted below).
   logic [11:0] taken;
   logic [11:0] take_count;
   logic [11:0] headroom;
 
-  assign take_count = credit_take ? {3'd0, credit_count} : 12'd0;
-  assign headroom   = 12'(DRAIN_CREDITS) - taken + credits_returned;
+  assign headroom = 12'(DRAIN_CREDITS) - taken + credits_returned;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
+      take_count        <= '0;
       taken             <= '0;
       credits_available <= 12'(DRAIN_CREDITS);
     end else begin
+      take_count        <= credit_take ? {3'd0, credit_count} : 12'd0;
       taken             <= taken + take_count;
       credits_available <= headroom - take_count;
     end
@@ -259,6 +262,14 @@ module channel_dispatch
     @(posedge clk) disable iff (rst || clear)
       take && sending |-> dispatch.command.seq == last_seq + 1'b1
   ) else $error("%m: copy record out of sequence");
+
+  credit_take_spaced: assert property (
+    @(posedge clk) disable iff (rst || clear) credit_take |=> !credit_take
+  ) else $error("%m: credits taken in two cycles in a row");
+
+  credit_take_copied: assert property (
+    @(posedge clk) disable iff (rst || clear) credit_take |-> take && sending
+  ) else $error("%m: credits taken without a record that is copied or sent");
 
   credits_in_range: assert property (
     @(posedge clk) disable iff (rst || clear) (taken - credits_returned) <= 12'(DRAIN_CREDITS)

@@ -75,14 +75,24 @@ module sram_channel
   // --------------------------------------------------------------------------
   // Lane copy of the SRAM reset
   // --------------------------------------------------------------------------
-  // The synchronous logic of the channel takes the reset from a register of
+  // The synchronous logic of the channel takes the reset from registers of
   // its own, one SRAM cycle after the domain reset, so the domain's reset net
-  // stays out of the channel's decisions. The FIFOs keep the domain reset,
-  // which asserts them asynchronously.
-  logic sram_rst_lane;
+  // stays out of the channel's decisions. Each unit has its own copy, placed
+  // beside it, and all copies release in the same cycle. The FIFOs keep the
+  // domain reset, which asserts them asynchronously.
+  logic sram_rst_queue;
+  logic sram_rst_engine;
+  logic sram_rst_fetches;
+  logic sram_rst_zbt;
+  logic sram_rst_link;
+  logic sram_rst_counters;
 
-  (* keep *)
-  always_ff @(posedge sram_clk) sram_rst_lane <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_queue    <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_engine   <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_fetches  <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_zbt      <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_link     <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) sram_rst_counters <= sram_rst;
 
   // --------------------------------------------------------------------------
   // Link state in the core clock
@@ -300,7 +310,7 @@ module sram_channel
 
   write_queue #(.QUEUE_WORDS(QUEUE_WORDS), .ENTRY_DEPTH(ENTRY_DEPTH)) queue (
     .sram_clk               (sram_clk),
-    .sram_rst               (sram_rst_lane),
+    .sram_rst               (sram_rst_queue),
     .fifo_data              (fifo_read_data),
     .fifo_top               (fifo_read_top),
     .fifo_valid             (fifo_read_valid),
@@ -344,7 +354,7 @@ module sram_channel
 
   atomic_engine #(.QUEUE_WORDS(QUEUE_WORDS), .ENTRY_DEPTH(ENTRY_DEPTH)) engine (
     .sram_clk        (sram_clk),
-    .sram_rst        (sram_rst_lane),
+    .sram_rst        (sram_rst_engine),
     .begin_valid     (engine_begin),
     .begin_pair      (engine_begin_pair),
     .begin_op        (engine_op),
@@ -378,7 +388,7 @@ module sram_channel
 
   fetch_engine fetches (
     .sram_clk       (sram_clk),
-    .sram_rst       (sram_rst_lane),
+    .sram_rst       (sram_rst_fetches),
     .fifo_data      (fetch_read_data),
     .fifo_valid     (fetch_read_valid),
     .fifo_ready     (fetch_read_ready),
@@ -395,7 +405,7 @@ module sram_channel
   zbt_controller #(.QUEUE_WORDS(QUEUE_WORDS), .WAKE_CYCLES(WAKE_CYCLES),
                    .SRAM_READ_LATENCY(SRAM_READ_LATENCY)) zbt (
     .sram_clk               (sram_clk),
-    .sram_rst               (sram_rst_lane),
+    .sram_rst               (sram_rst_zbt),
     .head_valid             (head_valid),
     .head_word_addr         (head_word_addr),
     .head_word_count        (head_word_count),
@@ -441,7 +451,7 @@ module sram_channel
 
   channel_link link (
     .sram_clk       (sram_clk),
-    .sram_rst       (sram_rst_lane),
+    .sram_rst       (sram_rst_link),
     .clear_request  (clear_request),
     .power_fail     (power_fail_latched),
     .fifo_rst       (fifo_rst),
@@ -465,7 +475,7 @@ module sram_channel
   // --------------------------------------------------------------------------
   counter_crossing #(.WIDTH(SEQ_BITS), .RESET_VALUE('1)) visible_counter (
     .source_clk   (sram_clk),
-    .source_rst   (sram_rst_lane),
+    .source_rst   (sram_rst_counters),
     .source_clear (clear_counters),
     .source_step  (append_step),
     .dest_clk     (clk),
@@ -477,7 +487,7 @@ module sram_channel
 
   counter_crossing #(.WIDTH(SEQ_BITS), .RESET_VALUE('1)) retired_counter (
     .source_clk   (sram_clk),
-    .source_rst   (sram_rst_lane),
+    .source_rst   (sram_rst_counters),
     .source_clear (clear_counters),
     .source_step  (retire_step),
     .dest_clk     (clk),
@@ -489,7 +499,7 @@ module sram_channel
 
   counter_crossing #(.WIDTH(FETCH_BITS), .RESET_VALUE('0)) answered_counter (
     .source_clk   (sram_clk),
-    .source_rst   (sram_rst_lane),
+    .source_rst   (sram_rst_counters),
     .source_clear (clear_counters),
     .source_step  (fetch_answered),
     .dest_clk     (clk),
@@ -501,7 +511,7 @@ module sram_channel
 
   counter_crossing #(.WIDTH(CREDIT_BITS), .RESET_VALUE('0)) returned_counter (
     .source_clk   (sram_clk),
-    .source_rst   (sram_rst_lane),
+    .source_rst   (sram_rst_counters),
     .source_clear (clear_counters),
     .source_step  (credit_step),
     .dest_clk     (clk),
@@ -516,7 +526,7 @@ module sram_channel
   int queue_words;
 
   always_ff @(posedge sram_clk)
-    if (sram_rst_lane) queue_words <= 0;
+    if (sram_rst_queue) queue_words <= 0;
     else if (move_abort && queue.moving)
       queue_words <= queue_words - int'(QUEUE_BITS'(queue.queue_write - queue.entry_start)) -
                      (zbt.issue ? 1 : 0);
@@ -524,7 +534,7 @@ module sram_channel
       queue_words <= queue_words + (queue.word_in ? 1 : 0) - (zbt.issue ? 1 : 0);
 
   queue_in_range: assert property (
-    @(posedge sram_clk) disable iff (sram_rst_lane) queue_words >= 0 && queue_words <= QUEUE_WORDS
+    @(posedge sram_clk) disable iff (sram_rst_queue) queue_words >= 0 && queue_words <= QUEUE_WORDS
   ) else $error("%m: %0d words in the write queue", queue_words);
 
   // An atomic that reaches the head of the command FIFO with nothing ahead
@@ -539,7 +549,7 @@ module sram_channel
                           !queue.write_valid && zbt.serving;
 
   always_ff @(posedge sram_clk)
-    if (sram_rst_lane || move_abort) begin
+    if (sram_rst_queue || move_abort) begin
       atomic_timing      <= 1'b0;
       atomic_cycles      <= 0;
       atomic_cycles_most <= atomic_cycles_most;
@@ -557,7 +567,7 @@ module sram_channel
   initial atomic_cycles_most = 0;
 
   atomic_channel_time: assert property (
-    @(posedge sram_clk) disable iff (sram_rst_lane) atomic_timing |-> atomic_cycles <= ATOMIC_CREDITS
+    @(posedge sram_clk) disable iff (sram_rst_queue) atomic_timing |-> atomic_cycles <= ATOMIC_CREDITS
   ) else $error("%m: atomic still unretired %0d cycles after reaching the head", atomic_cycles);
 
   // Once both ends have been idle for longer than the crossing lag, with the

@@ -59,7 +59,11 @@ module sram_channel_tb;
   logic [31:0] payload_data;
   logic [11:0] payload_free;
   logic [11:0] credits_available;
-  logic        credit_take = 1'b0;
+  logic        credit_offer = 1'b0;
+  logic        credit_take;
+
+  // As in the sequencer, credits are taken in the cycle the record is taken
+  assign credit_take = credit_offer && dispatch_valid && dispatch_ready;
   logic [8:0]  credit_count = '0;
   logic [23:0] visible_seq;
   logic [23:0] retired_seq;
@@ -259,6 +263,7 @@ module sram_channel_tb;
   int     entries_written    = 0;
   longint words_written      = 0;
   longint taken              = 0;
+  longint take_pending       = 0;
   logic [7:0] reference [int];       // byte address to byte, no resets
   logic   reference_valid = 1'b1;
 
@@ -341,6 +346,7 @@ module sram_channel_tb;
       entries_written    = 0;
       words_written      = 0;
       taken              = 0;
+      take_pending       = 0;
     end
   end
 
@@ -456,8 +462,14 @@ module sram_channel_tb;
       if (returned_lag > lag_returned) lag_returned = returned_lag;
     end
 
-    if (rst || clear_request) taken = 0;
-    else if (credit_take) taken += credit_count;
+    // The channel counts a take from the cycle after it
+    if (rst || clear_request) begin
+      taken        = 0;
+      take_pending = 0;
+    end else begin
+      taken       += take_pending;
+      take_pending = credit_take ? credit_count : 0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -583,7 +595,7 @@ module sram_channel_tb;
     record.command.first_enable = enable_of(offset, job.length, 0);
     record.command.last_enable  = enable_of(offset, job.length, words - 1);
     if (first_cycle) first_take_cycle = core_cycle;
-    credit_take  = 1'b1;
+    credit_offer = 1'b1;
     credit_count = 9'(words);
     dispatch       = record;
     dispatch_valid = 1'b1;
@@ -591,7 +603,6 @@ module sram_channel_tb;
     accepted = dispatch_ready;
     open     = link_alive && !lane_failed && !clear_request && !link_ack && !lane_lost;
     @(negedge core_clk);
-    credit_take = 1'b0;
     while (!accepted && !rst && !power_fail_latched) begin
       @(posedge core_clk);
       accepted = dispatch_ready;
@@ -599,6 +610,7 @@ module sram_channel_tb;
       @(negedge core_clk);
     end
     dispatch_valid = 1'b0;
+    credit_offer   = 1'b0;
     if (!accepted) return;
 
     // the record was taken at the last rising edge
