@@ -406,10 +406,15 @@ payload words of an abandoned READ frame that were not yet taken are left
 with the read engine, which must be reset with the builder. An input can be
 taken in the first cycle after reset.
 
-The builder has no lane clear. Once it has taken a READ response it waits
-for every payload word of that packet, so the read engine must deliver the
-words of a packet that it has passed to the response queue, also across a
-power fail or lane stop.
+Once it has taken a READ response, the builder waits for every payload word
+of that packet, so the read engine must deliver the words of a packet that
+it has passed to the response queue, also across a power fail or lane stop.
+The lane clear is the exception, because it empties the read engine. A
+response frame that is being built when ``clear`` is high, or whose response
+is taken in that cycle, is finished at its full length with zero words for
+the payload not yet taken and an inverted ICRC, and ``read_payload_ready``
+stays low for the rest of it. A clear that comes after the ICRC word has
+been staged, or while an ARP reply is built, leaves the frame unchanged.
 
 5 ICRC
 ======

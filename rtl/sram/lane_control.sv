@@ -2,7 +2,9 @@
 // lane_control.sv : lane reset handshake and failed lane
 // ============================================================================
 
-module lane_control (
+module lane_control #(
+  parameter int CLEAR_COPIES = 1
+) (
   input  logic clk,
   input  logic rst,
 
@@ -10,6 +12,7 @@ module lane_control (
   output logic lane_reset_busy,
   output logic lane_stop,
   output logic lane_clear,
+  output logic [CLEAR_COPIES-1:0] lane_clear_copy,
   input  logic clear_busy,
   output logic lane_failed,
 
@@ -97,5 +100,18 @@ module lane_control (
 
   assign lane_stop       = state != LANE_RUN;
   assign lane_reset_busy = state != LANE_RUN;
+
+  // Copies of the clear pulse for the units of the lane, each a flop of its
+  // own that is placed beside its unit, high in the same cycle as lane_clear
+  logic clear_next;
+
+  assign clear_next = state == LANE_RELEASING && !link_ack;
+
+  for (genvar copy = 0; copy < CLEAR_COPIES; copy++) begin : clear_copies
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst) lane_clear_copy[copy] <= 1'b0;
+      else     lane_clear_copy[copy] <= clear_next;
+  end
 
 endmodule

@@ -126,8 +126,18 @@ module lane_core
   // --------------------------------------------------------------------------
   // Lane reset handshake
   // --------------------------------------------------------------------------
-  logic lane_stop;
-  logic lane_clear;
+  // The clear pulse reaches each large unit from a copy of its own
+  localparam int CLEAR_TRANSPORT = 0;
+  localparam int CLEAR_REGIONS   = 1;
+  localparam int CLEAR_SEQUENCER = 2;
+  localparam int CLEAR_READS     = 3;
+  localparam int CLEAR_RESPONSES = 4;
+  localparam int CLEAR_EGRESS    = 5;
+  localparam int CLEAR_COPIES    = 6;
+
+  logic                    lane_stop;
+  logic                    lane_clear;
+  logic [CLEAR_COPIES-1:0] lane_clear_copy;
   logic clear_request;
   logic channel_idle;
   logic link_ack;
@@ -137,13 +147,14 @@ module lane_core
   logic sequencer_clear_busy;
   logic read_idle;
 
-  lane_control control (
+  lane_control #(.CLEAR_COPIES(CLEAR_COPIES)) control (
     .clk                 (clk),
     .rst                 (rst),
     .lane_reset_request  (lane_reset_request),
     .lane_reset_busy     (lane_reset_busy),
     .lane_stop           (lane_stop),
     .lane_clear          (lane_clear),
+    .lane_clear_copy     (lane_clear_copy),
     .clear_busy          (transport_clear_busy | sequencer_clear_busy),
     .lane_failed         (lane_failed),
     .clear_request       (clear_request),
@@ -226,7 +237,7 @@ module lane_core
     .check_done           (check_done),
     .error_valid          (error_valid),
     .error_qp             (error_qp),
-    .lane_clear           (lane_clear),
+    .lane_clear           (lane_clear_copy[CLEAR_TRANSPORT]),
     .clear_busy           (transport_clear_busy),
     .connection_start     (connection_start),
     .connection_qp        (connection_qp),
@@ -256,7 +267,7 @@ module lane_core
     .check_done           (check_done),
     .error_valid          (error_valid),
     .error_qp             (error_qp),
-    .lane_clear           (lane_clear),
+    .lane_clear           (lane_clear_copy[CLEAR_REGIONS]),
     .register_valid       (region_register_valid),
     .register_ready       (region_register_ready),
     .register_request     (region_register_request),
@@ -335,7 +346,7 @@ module lane_core
     .atomic_fill_value      (atomic_fill_value),
     .power_fail_latched     (power_fail_latched),
     .lane_stop              (sequencer_stop),
-    .lane_clear             (lane_clear),
+    .lane_clear             (lane_clear_copy[CLEAR_SEQUENCER]),
     .lane_failed            (lane_failed),
     .clear_busy             (sequencer_clear_busy),
     .count_write_executed   (statistics_event[9]),
@@ -445,7 +456,7 @@ module lane_core
     .read_idle           (read_idle),
     .power_fail_latched  (power_fail_latched),
     .lane_stop           (lane_stop),
-    .lane_clear          (lane_clear)
+    .lane_clear          (lane_clear_copy[CLEAR_READS])
   );
 
   // --------------------------------------------------------------------------
@@ -550,7 +561,7 @@ module lane_core
     .egress_ready        (queued_ready),
     .power_fail_latched  (power_fail_latched),
     .lane_stop           (lane_stop),
-    .lane_clear          (lane_clear)
+    .lane_clear          (lane_clear_copy[CLEAR_RESPONSES])
   );
 
   // The stage keeps the egress take decision out of the queue's ordering
@@ -559,7 +570,7 @@ module lane_core
   stream_register #(.WIDTH($bits(response_t) + $bits(remote_t))) egress_stage (
     .clk        (clk),
     .rst        (lane_rst),
-    .clear      (lane_clear),
+    .clear      (lane_clear_copy[CLEAR_EGRESS]),
     .in_data    ({queued_response, queued_remote}),
     .in_valid   (queued_valid),
     .in_ready   (queued_ready),
@@ -573,7 +584,7 @@ module lane_core
   roce_tx egress (
     .clk               (clk),
     .rst               (lane_rst),
-    .clear             (lane_clear),
+    .clear             (lane_clear_copy[CLEAR_EGRESS]),
     .response          (egress_response),
     .remote            (egress_remote),
     .response_valid    (egress_valid),

@@ -382,11 +382,28 @@ module lane_sequencer
   // behind it can dispatch.
   always_ff @(posedge clk) atomic_free <= !flushes_pending && !atomics_full;
 
+  // The credit comparison is registered, so a dispatch waits one cycle in
+  // its state. Credits only fall by this sequencer's own takes, and the next
+  // dispatch state starts three cycles after a take, when the count already
+  // holds it, so a comparison one cycle old never allows too much.
+  logic write_credits_ready;
+  logic atomic_credits_ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_credits_ready  <= 1'b0;
+      atomic_credits_ready <= 1'b0;
+    end else begin
+      write_credits_ready  <= state == STATE_DISPATCH && !dispatch_fire
+                           && credits_available >= CREDIT_BITS'(word_count);
+      atomic_credits_ready <= state == STATE_ATOMIC && !dispatch_fire
+                           && credits_available >= CREDIT_BITS'(ATOMIC_CREDITS);
+    end
+
   always_comb begin
     dispatch_valid = 1'b0;
-    if (!rst && !stop && state == STATE_DISPATCH) dispatch_valid = credits_available >= CREDIT_BITS'(word_count);
-    if (!rst && !stop && state == STATE_ATOMIC)
-      dispatch_valid = atomic_free && credits_available >= CREDIT_BITS'(ATOMIC_CREDITS);
+    if (!rst && !stop && state == STATE_DISPATCH) dispatch_valid = write_credits_ready;
+    if (!rst && !stop && state == STATE_ATOMIC)   dispatch_valid = atomic_free && atomic_credits_ready;
     if (!rst && !hold && state == STATE_RELEASE)  dispatch_valid = 1'b1;
   end
 
@@ -721,6 +738,10 @@ module lane_sequencer
   // A pending FLUSH is offered only with a free slot, which no one else takes
   insertion_promised : assert property (@(posedge clk) disable iff (rst)
     !(response_fire && state == STATE_ANSWER && current_flush && query_hit) || insert_ready);
+
+  // The registered comparison never takes more credits than are free
+  credits_covered : assert property (@(posedge clk) disable iff (rst)
+    credit_take |-> credits_available >= credit_count);
 `endif
 
   // --------------------------------------------------------------------------

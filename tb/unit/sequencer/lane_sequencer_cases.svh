@@ -998,6 +998,7 @@ endtask
 
 task automatic case_atomic_random();
   int count = 3000;
+  int limit;
 
   void'($value$plusargs("commands=%d", count));
   recent_atomics.delete();
@@ -1010,7 +1011,10 @@ task automatic case_atomic_random();
       result_stall   = int'(draw(95));
       read_stall     = int'(draw(60));
       fill_stall     = int'(draw(60));
-      credit_limit   = draw(4) == 0 ? 300 + int'(draw(200)) : DRAIN_CREDITS;
+      // the front end never lowers its credits, so a smaller limit waits for an empty lane
+      limit          = draw(4) == 0 ? 300 + int'(draw(200)) : DRAIN_CREDITS;
+      if (limit < credit_limit) settle();
+      credit_limit   = limit;
     end
     random_command(1'b1);
     if (command_queue.size() > 8) wait_sent();
@@ -1022,6 +1026,7 @@ endtask
 
 task automatic case_random();
   int count = 3000;
+  int limit;
 
   void'($value$plusargs("commands=%d", count));
   for (int k = 0; k < count; k++) begin
@@ -1030,7 +1035,10 @@ task automatic case_random();
       dispatch_stall = int'(draw(50));
       response_stall = int'(draw(50));
       command_gap    = int'(draw(80));
-      credit_limit   = draw(4) == 0 ? 300 + int'(draw(200)) : DRAIN_CREDITS;
+      // the front end never lowers its credits, so a smaller limit waits for an empty lane
+      limit          = draw(4) == 0 ? 300 + int'(draw(200)) : DRAIN_CREDITS;
+      if (limit < credit_limit) settle();
+      credit_limit   = limit;
     end
     random_command();
     if (command_queue.size() > 8) wait_sent();
