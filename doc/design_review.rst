@@ -177,14 +177,15 @@ DR-24 Four READs of 1 MiB fill the read engine's job medium   A job queue of 32 
       list. The sequencer takes no request until the          takes the READs behind the job list, so  where runs of 1 KiB READs at line rate
       first has fetched its last packet, about 8 ms,          the sequencer goes on with WRITEs. Every filled the list and the ingress dropped
       and WRITEs of other QPs wait meanwhile.                 queued READ holds a response entry, so   frames from 4.0 ms without the queue).
-                                                              the queue never fills, which a Verilator
-                                                              assertion checks.
-DR-25 PLL A loses lock while a READ response frame   high     None yet. The egress builder must        Not yet covered. Scenarios with READs of
-      is being built. The SRAM reset empties the              abandon a frame at the lane clear,       700 to 1,024 bytes at full rate and a
-      read return FIFO at both ends, and the lane             completing it with a bad ICRC so that    PLL A loss show it, but they also
-      reset of the failed lane clears the read                the link partner drops it.               overload the transmit wire and are not
-      engine, but the egress builder keeps waiting                                                     committed.
-      for the frame's payload. The next READ packets
+                                                              the queue never fills, which a Verilator make tb-short (top_read_backlog, eight
+                                                              assertion checks.                        READs of 16 KiB ahead of WRITEs, which
+                                                                                                       fails with the queue bypassed).
+DR-25 PLL A loses lock while a READ response frame   high     The egress builder takes the lane        make roce-read-test (lane clear at the
+      is being built. The SRAM reset empties the              clear. A frame in progress is finished   take, in the header, stalled on and
+      read return FIFO at both ends, and the lane             at its full length with zero payload     after each payload word and at the
+      reset of the failed lane clears the read                words and an inverted ICRC, so the       ICRC, on READ ONLY and MIDDLE, which
+      engine, but the egress builder keeps waiting            requester drops it, and it takes no      fail with the clear ignored). No top-
+      for the frame's payload. The next READ packets          more payload words.                      level scenario reaches the case.
       after provisioning finish the old frame, and
       every later READ response carries bytes of
       another packet.

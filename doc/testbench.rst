@@ -48,6 +48,8 @@ File                                Content
 ``tb/models/zbt_sram_model.sv``     ZBT SRAM model
 ``tb/models/spi_master_model.sv``   SPI master of the board controller
 ``tb/models/power_fail_model.sv``   power-fail supervisor
+``tb/models/mdio_phy_model.sv``     clause 22 management interface of one PHY
+``tb/models/spi_flash_model.sv``    SPI NOR configuration flash
 ``tb/models/report_pkg.sv``         error counting and messages
 ``tb/models/ecp5_cells.sv``         ECP5 cells, among them the PLL whose lock the bench can drop
 =================================== ==========================================================
@@ -152,6 +154,20 @@ read frame 72, with the dummy byte of the beadwork-rnic Management document,
 section 3.1. Accesses of concurrent bench tasks are serialized. The power-fail
 supervisor drives ``power_fail_n`` low and high on request and records the
 time of the fall.
+
+2.5 PHY management and flash
+----------------------------
+
+Each PHY has a clause 22 model on the shared MDIO line, which keeps its
+pull-up. The model of PHY n answers at address n + 1, which is an assumed
+board setting. It checks the MDC period and pulse widths, MDIO setup and
+hold, a preamble of at least 32 ones, the start and operation bits and both
+turnaround forms, and it does not answer while its reset is held. The flash
+model answers READ ID (9Fh), READ (03h), WRITE ENABLE (06h), WRITE DISABLE
+(04h), READ STATUS (05h), PAGE PROGRAM (02h) and SECTOR ERASE (20h), refuses
+program and erase while WP# is low, and checks mode 0, MOSI setup and hold,
+whole bytes and a deselect time of at least 100 ns. Its clock is taken from
+the USRMCLK cell of the design.
 
 3 Reference Model
 =================
@@ -542,6 +558,12 @@ Scenario                    Content
                             judged and reported from the pin (DR-7, DR-13)
 ``top_lane_reset_atomic``   lane reset of each port with atomics and READs pending (DR-10)
 ``top_pll_loss``            PLL B and then PLL A lose lock in mid-traffic (section 9.2)
+``top_management``          global and lane registers, QP and region refusals, LEDs, PHY
+                            interrupts, MDIO frames to both PHYs, flash ID, program, erase
+                            and write protect, and lane register reads during a lane reset
+``top_read_backlog``        eight READs of 16 KiB on port 0 ahead of WRITEs with AckReq and
+                            FLUSHes of two other QPs, more READs than the read engine has
+                            jobs (DR-24)
 =========================== =================================================================
 
 6.4 Long runs
@@ -682,9 +704,9 @@ one scenario fails and every scenario gave a verdict.
 The bench covers the RoCEv2 WRITE, FLUSH, READ, COMPARE SWAP, FETCH ADD,
 ATOMIC WRITE, SEND and ARP traffic of section 6 with its errors and
 retries, the clock offsets and drift of both ports, cable pulls, lane
-resets, board resets, PLL lock losses and power fails. MDIO and the
-configuration flash have no model, and no scenario reads the statistics
-window.
+resets, board resets, PLL lock losses and power fails, and the register,
+MDIO and flash paths of the management block. No scenario reads the
+statistics window.
 
 9.2 Resets
 ----------

@@ -20,7 +20,8 @@ TB_PACKAGES   := tb/models/report_pkg.sv tb/models/packet_pkg.sv \
                  tb/models/roce_requester_pkg.sv tb/top/tb_gray_pkg.sv \
                  tb/top/reference_model_pkg.sv
 TB_MODELS     := tb/models/rgmii_phy_model.sv tb/models/zbt_sram_model.sv \
-                 tb/models/spi_master_model.sv tb/models/power_fail_model.sv
+                 tb/models/spi_master_model.sv tb/models/power_fail_model.sv \
+                 tb/models/mdio_phy_model.sv tb/models/spi_flash_model.sv
 TB_CHECKERS   := tb/top/gray_step_checker.sv tb/top/ordering_checker.sv
 TB_BENCH      := $(TB_PACKAGES) $(TB_MODELS) $(TB_CHECKERS) tb/top/tb_top.sv
 TB_HEADERS    := tb/top/probes.svh
@@ -36,7 +37,8 @@ TB_SHORT_CASES := $(addprefix tests/cases/top_,$(addsuffix .txt, \
                   basic multi_packet short_frames crc_errors psn access_errors arp_vlan \
                   load cable_pull lane_reset board_reset power_fail \
                   read_sizes read_race read_atomic_pair atomics atomic_flush atomic_retry \
-                  failed_compares power_fail_atomic lane_reset_atomic pll_loss))
+                  failed_compares power_fail_atomic lane_reset_atomic pll_loss management \
+                  read_backlog))
 TB_LONG_CASES  := $(addprefix tests/cases/top_long_,$(addsuffix .txt, \
                   line_rate read_write atomic_mix))
 TB_FAULT_TABLE := tests/cases/top_faults.txt
@@ -99,10 +101,13 @@ $(TB_STANDIN_BIN): $(TB_BENCH) $(TB_HEADERS) tb/top/beadwork_standin.sv
 	  -o ../tb_top $(TB_BENCH) tb/top/beadwork_standin.sv > $(TB_BUILD)/standin/build.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/standin/build.log; exit 1; }
 
-# The stand-in has no PLL, so the lock-loss scenario runs on the design only
+# The stand-in has no PLL, MDIO master or flash master, so the lock-loss and
+# management scenarios run on the design only
+TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt,$(TB_SHORT_CASES))
+
 tb-standin: $(TB_STANDIN_BIN)
 	$(TB_RUNNER) --binary $(TB_STANDIN_BIN) --logs $(TB_BUILD)/standin/short \
-	  --jobs $(TB_SCENARIO_JOBS) --time-limit 900 $(filter-out %/top_pll_loss.txt,$(TB_SHORT_CASES))
+	  --jobs $(TB_SCENARIO_JOBS) --time-limit 900 $(TB_STANDIN_CASES)
 
 # Without TB_FAULT_RTL_DIR every planted fault of the stand-in must be
 # reported. With it, the bench is built on that copy of rtl/ and passes only

@@ -388,6 +388,15 @@ package reference_model_pkg;
       stop_at_clear   = 0;
     endfunction
 
+    // The lane registers are in the core domain, so a PLL A loss keeps the
+    // local addresses that a core reset clears.
+    function void sram_reset();
+      open_outcomes();
+      clear_at        = open_until;
+      clear_registers = 0;
+      stop_at_clear   = 0;
+    endfunction
+
     function void power_fail();
       open_outcomes();
       clear_at        = open_until;

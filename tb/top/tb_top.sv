@@ -49,7 +49,7 @@ module tb_top;
 
   wire         flash_cs_n;
   wire         flash_mosi;
-  wire         flash_miso = 1'b1;
+  wire         flash_miso;
   wire         flash_wp_n;
   wire         mgmt_sck;
   wire         mgmt_cs_n;
@@ -65,6 +65,14 @@ module tb_top;
     pullup (sram1_dq[i]);
   end
   pullup (mdio);
+  pullup (flash_miso);
+
+  // The flash clock has no port and is taken from the MCLK pin of USRMCLK
+`ifdef TB_STANDIN
+  wire         flash_clock = 1'b0;
+`else
+  wire         flash_clock = tb_top.dut.flash_clock_buffer.MCLK;
+`endif
 
   `TB_DUT_MODULE dut (
     .clk_ref_25,
@@ -107,6 +115,20 @@ module tb_top;
   zbt_sram_model #(.CHANNEL(1), .BOARD_NS(5.27)) sram1 (
     .clk (sram1_clk), .a (sram1_a), .dq (sram1_dq), .bw_n (sram1_bw_n), .ce_n (sram1_ce_n),
     .we_n (sram1_we_n), .oe_n (sram1_oe_n), .adv (sram1_adv), .cen_n (sram1_cen_n), .zz (sram1_zz)
+  );
+
+  // PHY n answers at MDIO address n + 1
+  mdio_phy_model #(.ADDRESS(5'd1)) mdio_phy0 (
+    .mdc, .mdio, .reset_n (phy0_reset_n)
+  );
+
+  mdio_phy_model #(.ADDRESS(5'd2)) mdio_phy1 (
+    .mdc, .mdio, .reset_n (phy1_reset_n)
+  );
+
+  spi_flash_model flash (
+    .sck (flash_clock), .cs_n (flash_cs_n), .mosi (flash_mosi), .miso (flash_miso),
+    .wp_n (flash_wp_n)
   );
 
   spi_master_model spi (
@@ -929,19 +951,44 @@ module tb_top;
     join_none
   endtask
 
-  task automatic lane_reset(int port);
+  // A register of the lane read during the handshake returns its value or
+  // 0xDEAD_BEEF, and the bus answers the next read on time.
+  task automatic lane_reset(int port, bit probe = 0, logic [19:0] probe_address = 0,
+                            logic [31:0] kept = 0);
     pause_port(port, 1);
     reference[port].hold_open = 1;
     start_arp_stream(port);
     bus_write(REG_LANE_RESET, 32'(1 << port));
     reference[port].lane_reset_requested();
-    close_window(port);
+    fork
+      close_window(port);
+      if (probe)
+        probe_lane_reset(port, probe_address, kept);
+    join
     wait_status(STATUS_RESET_BUSY + port, 0, 1000.0, "lane reset");
     reference[port].hold_open = 0;
     reference[port].lane_reset_done();
     reprovision(port);
     arp_streaming[port] = 0;
     pause_port(port, 0);
+  endtask
+
+  task automatic probe_lane_reset(int port, logic [19:0] address, logic [31:0] kept);
+    logic [31:0] value;
+    logic [31:0] status;
+    bus_read(address, value);
+    bus_read(REG_STATUS, status);
+    if (value != kept && value != 32'hDEAD_BEEF)
+      error("management", $sformatf("lane %0d register %05h reads %08h during its reset, %s",
+                                    port, address, value,
+                                    $sformatf("expected %08h or deadbeef", kept)));
+    else
+      note("management", $sformatf("lane %0d register %05h reads %08h during its reset, %s",
+                                   port, address, value, $sformatf("STATUS %08h", status)));
+    bus_read(REG_ID, value);
+    if (value != ID_VALUE)
+      error("management", $sformatf("ID reads %08h after a lane %0d read during its reset", value,
+                                    port));
   endtask
 
   task automatic board_reset(real duration_us);
@@ -977,7 +1024,10 @@ module tb_top;
   task automatic pll_loss(int pll, real duration_us);
     for (int port = 0; port < 2; port++) begin
       pause_port(port, 1);
-      reference[port].board_reset();
+      if (pll == 0)
+        reference[port].sram_reset();
+      else
+        reference[port].board_reset();
       ordering.forget_outstanding(port);
       tolerate_tx_until[port] = $realtime + duration_us * 1000.0 + 60000.0;
     end
@@ -1271,6 +1321,231 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // Management paths
+  // --------------------------------------------------------------------------
+  localparam logic [19:0] REG_MDIO_COMMAND  = 20'h00020;
+  localparam logic [19:0] REG_MDIO_DATA     = 20'h00024;
+  localparam logic [19:0] REG_FLASH_DATA    = 20'h00030;
+
+  localparam int  MDIO_BUSY        = 31;
+  localparam real MDIO_FRAME_US    = 28.4;
+  localparam int  FLASH_BUSY       = 31;
+  localparam real FLASH_WRITE_US   = 500.0;
+
+  localparam logic [7:0] FLASH_PROGRAM   = 8'h02;
+  localparam logic [7:0] FLASH_READ      = 8'h03;
+  localparam logic [7:0] FLASH_WRITE_OFF = 8'h04;
+  localparam logic [7:0] FLASH_STATUS    = 8'h05;
+  localparam logic [7:0] FLASH_WRITE_ON  = 8'h06;
+  localparam logic [7:0] FLASH_ERASE     = 8'h20;
+  localparam logic [7:0] FLASH_ID        = 8'h9F;
+
+  task automatic check_register(logic [19:0] address, logic [31:0] expected, logic [31:0] mask,
+                                string what);
+    logic [31:0] value;
+    bus_read(address, value);
+    if ((value & mask) != (expected & mask))
+      error("management", $sformatf("%s: %05h reads %08h, expected %08h under mask %08h", what,
+                                    address, value, expected, mask));
+    else
+      debug("management", $sformatf("%s: %05h reads %08h", what, address, value));
+  endtask
+
+  // Bits 31, 30 and 19:17 are written as ones and must read as zero, since
+  // busy is read-only and the others are not fields.
+  function automatic logic [31:0] mdio_command(int phy, int register_index, bit read,
+                                               logic [15:0] data);
+    return {2'b11, 5'(phy), 5'(register_index), 3'b111, read, data};
+  endfunction
+
+  function automatic logic [31:0] mdio_fields(logic [31:0] command);
+    return command & 32'h3FF1_FFFF;
+  endfunction
+
+  // A started frame must read busy with its own fields and end within one
+  // frame time and one status poll.
+  task automatic mdio_frame(logic [31:0] command, bit wait_end, string what);
+    logic [31:0] value;
+    realtime     start;
+
+    bus_write(REG_MDIO_COMMAND, command);
+    start = $realtime;
+    bus_read(REG_MDIO_COMMAND, value);
+    if (value != (mdio_fields(command) | 32'h8000_0000))
+      error("mdio", $sformatf("%s: MDIO_COMMAND reads %08h after the write, expected %08h", what,
+                              value, mdio_fields(command) | 32'h8000_0000));
+    if (!wait_end)
+      return;
+
+    while (value[MDIO_BUSY] && $realtime - start < MDIO_FRAME_US * 1000.0 + 20000.0) begin
+      #2000;
+      bus_read(REG_MDIO_COMMAND, value);
+    end
+    if (value != mdio_fields(command))
+      error("mdio", $sformatf("%s: MDIO_COMMAND reads %08h %0.1f us after the write, expected %08h",
+                              what, value, ($realtime - start) / 1000.0, mdio_fields(command)));
+  endtask
+
+  // A write that meets a frame in progress must leave MDIO_COMMAND as it is
+  task automatic mdio_ignored(logic [31:0] command, string what);
+    logic [31:0] earlier;
+    logic [31:0] later;
+
+    bus_read(REG_MDIO_COMMAND, earlier);
+    if (!earlier[MDIO_BUSY])
+      error("mdio", $sformatf("%s: no frame in progress to collide with", what));
+    bus_write(REG_MDIO_COMMAND, command);
+    bus_read(REG_MDIO_COMMAND, later);
+    if (later[30:0] != earlier[30:0])
+      error("mdio", $sformatf("%s: write during a frame changed MDIO_COMMAND from %08h to %08h",
+                              what, earlier, later));
+    wait_mdio_idle(what);
+  endtask
+
+  task automatic wait_mdio_idle(string what);
+    logic [31:0] value;
+    realtime     start;
+    start = $realtime;
+    do begin
+      bus_read(REG_MDIO_COMMAND, value);
+      if (value[MDIO_BUSY] && $realtime - start > MDIO_FRAME_US * 1000.0 + 20000.0) begin
+        error("mdio", $sformatf("%s: MDIO_COMMAND still busy after %0.1f us", what,
+                                ($realtime - start) / 1000.0));
+        return;
+      end
+    end while (value[MDIO_BUSY]);
+  endtask
+
+  task automatic mdio_write(int phy, int register_index, logic [15:0] data, bit wait_end,
+                            bit ignored);
+    string what = $sformatf("%s: MDIO write PHY %0d register %0d", command_where, phy,
+                            register_index);
+    if (ignored)
+      mdio_ignored(mdio_command(phy, register_index, 0, data), what);
+    else
+      mdio_frame(mdio_command(phy, register_index, 0, data), wait_end, what);
+  endtask
+
+  // The write data field of a read frame is sent nowhere but reads back
+  task automatic mdio_read(int phy, int register_index, logic [15:0] expected);
+    string what = $sformatf("%s: MDIO read PHY %0d register %0d", command_where, phy,
+                            register_index);
+    mdio_frame(mdio_command(phy, register_index, 1, 16'hC35A ^ 16'(register_index)), 1, what);
+    check_register(REG_MDIO_DATA, {16'd0, expected}, 32'hFFFF_FFFF, what);
+  endtask
+
+  // One byte each way. The exchange lasts under 1 us, so it has ended
+  // before the read frame that follows the write.
+  task automatic flash_byte(logic [7:0] value, bit keep_selected, output logic [7:0] received,
+                            input string what);
+    logic [31:0] data;
+    bus_write(REG_FLASH_DATA, {23'd0, keep_selected, value});
+    bus_read(REG_FLASH_DATA, data);
+    if (data[FLASH_BUSY])
+      error("flash", $sformatf("%s: FLASH_DATA still busy at the next read", what));
+    if (data[30:9] != 0)
+      error("flash", $sformatf("%s: FLASH_DATA reads %08h, bits 30:9 not zero", what, data));
+    if (flash_cs_n != !keep_selected)
+      error("flash", $sformatf("%s: flash_cs_n %b after a byte with keep %0d", what, flash_cs_n,
+                               keep_selected));
+    received = data[7:0];
+  endtask
+
+  task automatic flash_command(logic [7:0] command, logic [23:0] address, int address_bytes,
+                               logic [7:0] out_bytes[$], int in_count, ref logic [7:0] in_bytes[$],
+                               input string what);
+    logic [7:0] sent[$];
+    logic [7:0] received;
+    sent.push_back(command);
+    for (int i = address_bytes - 1; i >= 0; i--)
+      sent.push_back(address[8 * i +: 8]);
+    foreach (out_bytes[i])
+      sent.push_back(out_bytes[i]);
+    for (int i = 0; i < in_count; i++)
+      sent.push_back(8'h00);
+    in_bytes.delete();
+    foreach (sent[i]) begin
+      flash_byte(sent[i], i < sent.size() - 1, received, what);
+      if (i >= sent.size() - in_count)
+        in_bytes.push_back(received);
+    end
+  endtask
+
+  task automatic flash_status(output logic [7:0] status, input string what);
+    logic [7:0] none[$];
+    logic [7:0] answer[$];
+    flash_command(FLASH_STATUS, 0, 0, none, 1, answer, what);
+    status = answer[0];
+  endtask
+
+  task automatic flash_wait_ready(string what);
+    logic [7:0] status;
+    realtime    start;
+    start = $realtime;
+    do begin
+      flash_status(status, what);
+      if (status[0] && $realtime - start > FLASH_WRITE_US * 1000.0) begin
+        error("flash", $sformatf("%s: flash still busy after %0.0f us", what, FLASH_WRITE_US));
+        return;
+      end
+    end while (status[0]);
+  endtask
+
+  function automatic string byte_text(logic [7:0] values[$]);
+    string text = "";
+    foreach (values[i])
+      text = {text, $sformatf("%02h", values[i])};
+    return text;
+  endfunction
+
+  task automatic compare_bytes(logic [7:0] received[$], logic [7:0] expected[$], string what);
+    if (received != expected)
+      error("flash", $sformatf("%s: read %s, expected %s", what, byte_text(received),
+                               byte_text(expected)));
+    else
+      debug("flash", $sformatf("%s: read %s", what, byte_text(received)));
+  endtask
+
+  // Write enable, checked in the status register, then the program or
+  // erase and a poll until the flash is ready again
+  task automatic flash_modify(logic [7:0] command, logic [23:0] address, logic [7:0] data[$],
+                              string what);
+    logic [7:0] none[$];
+    logic [7:0] ignored[$];
+    logic [7:0] status;
+    flash_command(FLASH_WRITE_ON, 0, 0, none, 0, ignored, what);
+    flash_status(status, what);
+    if (!status[1])
+      error("flash", $sformatf("%s: write enable latch not set, status %02h", what, status));
+    flash_command(command, address, 3, data, 0, ignored, what);
+    flash_wait_ready(what);
+  endtask
+
+  task automatic phy_interrupt(int port, bit asserted);
+    if (port == 0)
+      phy0.int_n = !asserted;
+    else
+      phy1.int_n = !asserted;
+  endtask
+
+  function automatic logic [31:0] pin_value(string name, ref bit known);
+    known = 1;
+    case (name)
+      "led":          return 32'(led);
+      "flash_wp_n":   return 32'(flash_wp_n);
+      "flash_cs_n":   return 32'(flash_cs_n);
+      "mgmt_int_n":   return 32'(mgmt_int_n);
+      "phy0_reset_n": return 32'(phy0_reset_n);
+      "phy1_reset_n": return 32'(phy1_reset_n);
+      "mdc":          return 32'(mdc);
+      default: begin
+        known = 0;
+        return 0;
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Scenario file
   // --------------------------------------------------------------------------
   // One command per line with key=value arguments, and '#' starts a comment
@@ -1391,6 +1666,24 @@ module tb_top;
     return 0;
   endfunction
 
+  // Bytes given in hexadecimal, first byte first (data=0xA55A01)
+  function automatic void byte_list(string key, ref logic [7:0] values[$]);
+    string text;
+    bit    good;
+    values.delete();
+    text = arguments[key];
+    if (text.len() < 4 || text.len() % 2 != 0 || text.substr(0, 1) != "0x") begin
+      error("scenario", $sformatf("%s: %s=%s is not a whole number of hexadecimal bytes",
+                                  command_where, key, text));
+      return;
+    end
+    for (int i = 2; i < text.len(); i += 2) begin
+      values.push_back(8'(to_integer({"0x", text.substr(i, i + 1)}, good)));
+      if (!good)
+        error("scenario", $sformatf("%s: %s=%s is not hexadecimal", command_where, key, text));
+    end
+  endfunction
+
   // mix=write:60,flush:10
   function automatic void parse_mix(traffic_settings settings, string text);
     string name  = "";
@@ -1433,9 +1726,13 @@ module tb_top;
       end
 
       "seed": begin
-        bit good;
+        bit     good;
+        longint value;
         if (tokens.size() == 2) begin
-          random = new(to_integer(tokens[1], good));
+          // The seed is parsed first, because Verilator 5.046 passes 0 to the
+          // constructor when its argument is a call with a ref argument
+          value  = to_integer(tokens[1], good);
+          random = new(value);
           if (!good)
             error("scenario", $sformatf("%s: bad seed", command_where));
         end else
@@ -1640,8 +1937,9 @@ module tb_top;
       end
 
       "lane_reset": begin
-        if (parse_arguments(tokens, "port") && required("port"))
-          lane_reset(number("port", 0));
+        if (parse_arguments(tokens, "port probe kept") && required("port"))
+          lane_reset(number("port", 0), arguments.exists("probe"), 20'(number("probe", 0)),
+                     32'(number("kept", 0)));
       end
 
       "board_reset": begin
@@ -1670,6 +1968,111 @@ module tb_top;
           latency_limit = to_integer(tokens[1], good) * 1000.0;
         else
           error("scenario", $sformatf("%s: max_latency_us takes one number", command_where));
+      end
+
+      "register_write": begin
+        if (parse_arguments(tokens, "address data") && required("address") && required("data"))
+          bus_write(20'(number("address", 0)), 32'(number("data", 0)));
+      end
+
+      "register_read": begin
+        if (parse_arguments(tokens, "address expect mask") && required("address")
+            && required("expect"))
+          check_register(20'(number("address", 0)), 32'(number("expect", 0)),
+                         32'(number("mask", 32'hFFFF_FFFF)), command_where);
+      end
+
+      "pin": begin
+        if (parse_arguments(tokens, "name expect") && required("name") && required("expect")) begin
+          bit          known;
+          logic [31:0] value;
+          value = pin_value(arguments["name"], known);
+          if (!known)
+            error("scenario", $sformatf("%s: no pin %s", command_where, arguments["name"]));
+          else if (value != 32'(number("expect", 0)))
+            error("management", $sformatf("%s: pin %s is %0h, expected %0h", command_where,
+                                          arguments["name"], value, number("expect", 0)));
+        end
+      end
+
+      "phy_interrupt": begin
+        if (parse_arguments(tokens, "port asserted") && required("port") && required("asserted"))
+          phy_interrupt(number("port", 0), number("asserted", 1));
+      end
+
+      "mdio_write": begin
+        if (parse_arguments(tokens, "phy reg data wait ignored") && required("phy")
+            && required("reg") && required("data"))
+          mdio_write(number("phy", 0), number("reg", 0), 16'(number("data", 0)),
+                     number("wait", 1), number("ignored", 0));
+      end
+
+      "mdio_read": begin
+        if (parse_arguments(tokens, "phy reg expect") && required("phy") && required("reg")
+            && required("expect"))
+          mdio_read(number("phy", 0), number("reg", 0), 16'(number("expect", 0)));
+      end
+
+      "mdio_wait": wait_mdio_idle(command_where);
+
+      "flash_id": begin
+        if (parse_arguments(tokens, "expect") && required("expect")) begin
+          logic [7:0] expected[$];
+          logic [7:0] received[$];
+          logic [7:0] none[$];
+          byte_list("expect", expected);
+          flash_command(FLASH_ID, 0, 0, none, expected.size(), received, command_where);
+          compare_bytes(received, expected, {command_where, ": READ ID"});
+        end
+      end
+
+      "flash_status": begin
+        if (parse_arguments(tokens, "expect") && required("expect")) begin
+          logic [7:0] status;
+          flash_status(status, command_where);
+          if (status != 8'(number("expect", 0)))
+            error("flash", $sformatf("%s: status %02h, expected %02h", command_where, status,
+                                     number("expect", 0)));
+        end
+      end
+
+      "flash_write_enable": begin
+        if (parse_arguments(tokens, "on") && required("on")) begin
+          logic [7:0] none[$];
+          logic [7:0] ignored[$];
+          flash_command(number("on", 1) ? FLASH_WRITE_ON : FLASH_WRITE_OFF, 0, 0, none, 0,
+                        ignored, command_where);
+        end
+      end
+
+      "flash_write": begin
+        if (parse_arguments(tokens, "address data") && required("address") && required("data"))
+        begin
+          logic [7:0] data[$];
+          byte_list("data", data);
+          flash_modify(FLASH_PROGRAM, 24'(number("address", 0)), data, command_where);
+        end
+      end
+
+      "flash_erase": begin
+        if (parse_arguments(tokens, "address") && required("address")) begin
+          logic [7:0] none[$];
+          flash_modify(FLASH_ERASE, 24'(number("address", 0)), none, command_where);
+        end
+      end
+
+      "flash_read": begin
+        if (parse_arguments(tokens, "address expect") && required("address")
+            && required("expect")) begin
+          logic [7:0] expected[$];
+          logic [7:0] received[$];
+          logic [7:0] none[$];
+          byte_list("expect", expected);
+          flash_command(FLASH_READ, 24'(number("address", 0)), 3, none, expected.size(), received,
+                        command_where);
+          compare_bytes(received, expected, $sformatf("%s: READ at %06h", command_where,
+                                                      number("address", 0)));
+        end
       end
 
       "finish": finish_scenario();
