@@ -19,8 +19,10 @@ not met or cannot be checked, so a bar can also be run alone.
 reported as met, not met or not checked. A bar that could not be checked is
 never reported as met, and the release is made only when every bar is met.
 
-The targets are listed below in the order in which ``make release`` runs
-them.
+The targets are listed below. ``make release`` starts the bars that need no
+netlist at once, beside synthesis. After synthesis it runs place and route,
+hold, crossings and packing in turn, and beside them the pin check and the
+netlist smoke test.
 
 =========================== ===================================================================
 Target                      Bar
@@ -237,7 +239,8 @@ coverage data also when a scenario fails. The default main of
 ``--binary`` exits on ``$fatal`` before it writes, so a failed run would
 count as if it had hit nothing. The short scenarios of ``make tb-short`` run
 three at a time, each with its own data file, and ``verilator_coverage``
-merges them into one lcov file.
+merges them into one lcov file. The bar also fails when any scenario does
+not pass, because the coverage of a failed run is not a result.
 
 ``tools/coverage_report.py`` counts the lines that carry a Verilator line
 coverage point, one for each block of statements and each branch, in the
@@ -286,7 +289,12 @@ only flattened names and no modules. ``tb/netlist/netlist_probes.py``
 therefore writes a probe header for the netlist from ``tb/top/probes.svh``.
 It renames each probe, finds the instances of each bound module by the
 source file of the flops behind its Gray signal, and fails when a probed or
-bound signal was removed or renamed by synthesis. The basic scenario must
+bound signal was removed or renamed by synthesis. Two exceptions are named
+in the recipe, and the script fails when either no longer matches. The
+atomic dispatch probe, which nothing in the design reads, is tied low,
+because the basic scenario sends no atomic. The Gray checker of the read
+return FIFO's fetch pointer is not bound, because the FIFO's write side
+never tests for full and synthesis removes that pointer's crossing. The basic scenario must
 then pass.
 
 3.6 Four-state run

@@ -13,6 +13,8 @@ RELEASE_CELLS_SIM     = $(shell yosys-config --datdir)/ecp5
 RELEASE_SEEDS        := $(FLOW_SEED) $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 3 4 5))
 
 # Bars of a release, each a target below that fails when its bar is not met.
+# The bars without a netlist start at once, beside synthesis, and the netlist
+# bars follow it, place and route and the checks of its results in turn.
 # The netlist bars are skipped when synthesis fails.
 RELEASE_NETLIST_BARS := pnr hold pins crossings netlist pack
 RELEASE_BARS         := crossings-test coverage four-state four-state-test long
@@ -158,9 +160,16 @@ release-coverage:
 	   +verilator+coverage+file+$(RELEASE_COVERAGE)/data/$$name.dat > $(RELEASE_COVERAGE)/logs/$$name.log 2>&1; \
 	   echo "$$name: $$(grep -h "^SCENARIO" $(RELEASE_COVERAGE)/logs/$$name.log || echo no verdict)"'
 	verilator_coverage --write-info $(RELEASE_COVERAGE)/coverage.info $(RELEASE_COVERAGE)/data/*.dat
-	$(RELEASE_PYTHON) tools/coverage_report.py --info $(RELEASE_COVERAGE)/coverage.info \
+	@$(RELEASE_PYTHON) tools/coverage_report.py --info $(RELEASE_COVERAGE)/coverage.info \
 	  --files $(RELEASE_FILE_LIST) --minimum 90 --missed $(RELEASE_COVERAGE)/missed.txt \
-	  --compiled $(TB_RTL_FILES)
+	  --compiled $(TB_RTL_FILES); covered=$$?; \
+	failed=""; \
+	for case in $(TB_SHORT_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  grep -q "^SCENARIO [^:]*: PASS" $(RELEASE_COVERAGE)/logs/$$name.log 2>/dev/null || failed="$$failed $$name"; \
+	done; \
+	echo "coverage scenarios: $$(echo $(TB_SHORT_CASES) | wc -w) run, failed:$${failed:- none}"; \
+	[ $$covered = 0 ] && [ -z "$$failed" ]
 
 # -----------------------------------------------------------------------------
 # Basic scenario on the synthesized netlist
@@ -174,14 +183,27 @@ RELEASE_PLL_DEFAULTS := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_T
                         INTFB_WAKE INT_LOCK_STICKY OUTDIVIDER_MUXA OUTDIVIDER_MUXB OUTDIVIDER_MUXC \
                         OUTDIVIDER_MUXD PLL_LOCK_DELAY PLL_LOCK_MODE REFIN_RESET STDBY_ENABLE SYNC_ENABLE
 
+# Nothing in the design reads the atomic dispatch probe, so synthesis removes
+# it. The basic scenario sends no atomic, so the probe is tied low.
+RELEASE_GATES_ZERO  := TB_PROBE_DISPATCH_ATOMIC
+
+# The read return FIFO's write side never tests for full, so synthesis
+# removes its copy of the fetch pointer and no Gray checker is bound there.
+RELEASE_GATES_SKIP  := return_fifo.fetch_gray
+
+# The netlist model is compiled by many jobs at -O1, because some of its
+# files take more than twenty minutes each at the default -Os
+RELEASE_GATES_JOBS  := 10
+
 release-netlist: release-synth
 	rm -rf $(RELEASE_GATES) && mkdir -p $(RELEASE_GATES)/include
 	yosys -q -p "read_json $(RELEASE_NETLIST); setparam $(addprefix -unset ,$(RELEASE_PLL_DEFAULTS)) t:EHXPLLL; \
 	  write_verilog -noattr $(RELEASE_GATES)/$(FLOW_TOP).v"
 	$(RELEASE_PYTHON) tb/netlist/netlist_probes.py --probes tb/top/probes.svh \
 	  --netlist $(RELEASE_GATES)/$(FLOW_TOP).v --json $(RELEASE_NETLIST) --files $(RELEASE_FILE_LIST) \
-	  --output $(RELEASE_GATES)/include/probes.svh
-	$(filter-out -Itb/top,$(TB_VERILATOR)) -I$(RELEASE_GATES)/include -Itb/top \
+	  $(addprefix --zero ,$(RELEASE_GATES_ZERO)) $(addprefix --skip-bind ,$(RELEASE_GATES_SKIP)) --output $(RELEASE_GATES)/include/probes.svh
+	$(filter-out -Itb/top,$(TB_VERILATOR)) --build-jobs $(RELEASE_GATES_JOBS) -MAKEFLAGS OPT_FAST=-O1 \
+	  -I$(RELEASE_GATES)/include -Itb/top \
 	  +define+NO_INCLUDES -I$(RELEASE_CELLS_SIM) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-MODDUP \
 	  --top-module tb_top -Mdir $(RELEASE_GATES)/obj -o tb_top \
 	  $(TB_BENCH) $(TB_CELLS) tb/netlist/trellis_io_model.sv tb/netlist/dp16kd_model.sv \
@@ -195,6 +217,7 @@ release-netlist: release-synth
 # Four-state run in Icarus
 # -----------------------------------------------------------------------------
 RELEASE_FOUR_STATE := $(RELEASE_DIR)/four_state
+RELEASE_FOUR_STATE_TEST := $(RELEASE_DIR)/four_state_test
 RELEASE_ICARUS     := iverilog -g2012 -Itb/four_state -s tb_four_state
 
 release-four-state:
@@ -207,16 +230,16 @@ release-four-state:
 
 # The bench must pass the skeleton image and fail on a planted unknown
 release-four-state-test:
-	mkdir -p $(RELEASE_FOUR_STATE)
-	$(RELEASE_ICARUS) -DFOUR_STATE_SKELETON -o $(RELEASE_FOUR_STATE)/skeleton.vvp -c flow/skeleton.f \
+	mkdir -p $(RELEASE_FOUR_STATE_TEST)
+	$(RELEASE_ICARUS) -DFOUR_STATE_SKELETON -o $(RELEASE_FOUR_STATE_TEST)/skeleton.vvp -c flow/skeleton.f \
 	  $(TB_CELLS) tb/four_state/tb_four_state.sv
 	@passed=0; failed=0; \
-	vvp -n $(RELEASE_FOUR_STATE)/skeleton.vvp > $(RELEASE_FOUR_STATE)/skeleton.log 2>&1; \
-	if [ $$? = 0 ] && grep -q "^four-state: [0-9]* passed, 0 failed" $(RELEASE_FOUR_STATE)/skeleton.log; then \
+	vvp -n $(RELEASE_FOUR_STATE_TEST)/skeleton.vvp > $(RELEASE_FOUR_STATE_TEST)/skeleton.log 2>&1; \
+	if [ $$? = 0 ] && grep -q "^four-state: [0-9]* passed, 0 failed" $(RELEASE_FOUR_STATE_TEST)/skeleton.log; then \
 	  echo "ok   skeleton without unknowns"; passed=$$((passed + 1)); \
 	else echo "FAIL skeleton without unknowns"; failed=$$((failed + 1)); fi; \
-	vvp -n $(RELEASE_FOUR_STATE)/skeleton.vvp +plant_x > $(RELEASE_FOUR_STATE)/planted.log 2>&1; \
-	if [ $$? != 0 ] && grep -q "^FAIL no unknown from" $(RELEASE_FOUR_STATE)/planted.log; then \
+	vvp -n $(RELEASE_FOUR_STATE_TEST)/skeleton.vvp +plant_x > $(RELEASE_FOUR_STATE_TEST)/planted.log 2>&1; \
+	if [ $$? != 0 ] && grep -q "^FAIL no unknown from" $(RELEASE_FOUR_STATE_TEST)/planted.log; then \
 	  echo "ok   planted unknown caught"; passed=$$((passed + 1)); \
 	else echo "FAIL planted unknown caught"; failed=$$((failed + 1)); fi; \
 	echo "four-state test: $$passed passed, $$failed failed"; \
@@ -263,18 +286,18 @@ release:
 	  echo "release: no dry run, because make runs this line anyway and the bars would overwrite their logs"; \
 	  exit 1; \
 	fi; \
+	bar() { $(MAKE) --no-print-directory release-$$1 > $(RELEASE_DIR)/bars/$$1.log 2>&1; \
+	        echo $$? > $(RELEASE_DIR)/bars/$$1.status; echo "== release-$$1 ended"; \
+	        tail -3 $(RELEASE_DIR)/bars/$$1.log; }; \
+	skip() { echo "skipped: synthesis failed, see bars/synth.log" > $(RELEASE_DIR)/bars/$$1.status; }; \
+	for name in $(RELEASE_BARS); do bar $$name & done; \
 	$(MAKE) --no-print-directory release-synth > $(RELEASE_DIR)/bars/synth.log 2>&1; \
-	synthesized=$$?; \
-	for bar in $(RELEASE_NETLIST_BARS) $(RELEASE_BARS); do \
-	  echo "== release-$$bar"; \
-	  if [ $$synthesized != 0 ] && echo " $(RELEASE_NETLIST_BARS) " | grep -q " $$bar "; then \
-	    echo "skipped: synthesis failed, see bars/synth.log" > $(RELEASE_DIR)/bars/$$bar.status; \
-	    continue; \
-	  fi; \
-	  $(MAKE) --no-print-directory release-$$bar > $(RELEASE_DIR)/bars/$$bar.log 2>&1; \
-	  echo $$? > $(RELEASE_DIR)/bars/$$bar.status; \
-	  tail -3 $(RELEASE_DIR)/bars/$$bar.log; \
-	done
+	if [ $$? = 0 ]; then \
+	  { bar pnr; bar hold; bar crossings; bar pack; } & bar pins & bar netlist & \
+	else \
+	  for name in $(RELEASE_NETLIST_BARS); do skip $$name; done; \
+	fi; \
+	wait
 	$(RELEASE_PYTHON) tools/release_summary.py bars --dir $(RELEASE_DIR) --commit "$$(cat $(RELEASE_DIR)/commit)" \
 	  --clean $$([ ! -s $(RELEASE_DIR)/changes ] && [ -z "$$(git status --porcelain)" ] \
 	             && [ "$$(git rev-parse HEAD)" = "$$(cat $(RELEASE_DIR)/commit)" ] && echo 1 || echo 0)

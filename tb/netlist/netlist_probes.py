@@ -117,7 +117,7 @@ def convert_probe(value, parameter, netlist):
     return DUT + netlist.reference(path)
 
 
-def convert_binds(value, netlist):
+def convert_binds(value, netlist, skipped):
     """Each bind to an RTL module becomes one bind per instance to the netlist top."""
     binds = []
     pattern = re.compile(r"bind\s+(\w+)\s+(\w+)\s*#\(\s*\.(\w+)\((.*?)\)\s*\)\s*(\w+)\s*\((.*?)\)\s*;")
@@ -129,6 +129,9 @@ def convert_binds(value, netlist):
         value_port = dict(ports).get("value", "").strip()
         if not re.match(r"^\w+$", value_port):
             raise ValueError(f"bind of {module} has no plain value signal")
+        if f"{module}.{value_port}" in skipped:
+            skipped[f"{module}.{value_port}"] = True
+            continue
         instances = netlist.instances(module, value_port)
         if not instances:
             raise ValueError(f"no instance of {module} found in the netlist")
@@ -152,12 +155,17 @@ def main():
     parser.add_argument("--json", required=True, help="JSON netlist with the RTL names")
     parser.add_argument("--files", required=True, help="file list of the design")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--skip-bind", action="append", default=[],
+                        help="module.signal of a bind whose register synthesis removes")
+    parser.add_argument("--zero", action="append", default=[],
+                        help="probe that synthesis removes and the netlist scenario never raises")
     arguments = parser.parse_args()
 
     try:
         with open(arguments.probes) as handle:
             section = design_section(handle.read())
         netlist = Netlist(arguments.netlist, arguments.json, arguments.files)
+        skipped = {name: False for name in arguments.skip_bind}
         lines = []
         for line in logical_lines(section):
             match = re.match(r"^`define\s+(\w+)(\((\w+)\))?\s*(.*)$", line)
@@ -166,13 +174,25 @@ def main():
                 continue
             name, parameter, value = match.group(1), match.group(3), match.group(4).strip()
             if name == "TB_GRAY_BINDS":
-                binds = convert_binds(value, netlist) if value else []
+                binds = convert_binds(value, netlist, skipped) if value else []
                 lines.append("`define TB_GRAY_BINDS" + "".join(f" \\\n  {bind}" for bind in binds))
+                continue
+            if name in arguments.zero:
+                lines.append(f"`define {name}{match.group(2) or ''} 1'b0")
                 continue
             converted = convert_probe(value, parameter, netlist)
             lines.append(f"`define {name}{match.group(2) or ''} {converted}".rstrip())
     except (OSError, ValueError, KeyError) as error:
         print(f"netlist probes: {error}", file=sys.stderr)
+        return 1
+    unknown = set(arguments.zero) - {re.match(r"^`define\s+(\w+)", line).group(1)
+                                     for line in lines if line.startswith("`define")}
+    if unknown:
+        print(f"netlist probes: --zero names no probe: {', '.join(sorted(unknown))}", file=sys.stderr)
+        return 1
+    unused = sorted(name for name, found in skipped.items() if not found)
+    if unused:
+        print(f"netlist probes: --skip-bind names no bind: {', '.join(unused)}", file=sys.stderr)
         return 1
 
     with open(arguments.output, "w") as handle:
