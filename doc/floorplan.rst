@@ -7,12 +7,14 @@ beadwork-rnic Floorplan
 
 The design is placed by nextpnr-ecp5 with the static placer, and only the
 SRAM read capture flops are placed by the flow. Everything else is placed
-freely. The placement that met every clock on the committed seed is shown
-in the run record Complete Design, Place and Route of Runs A and B, where
-each tile is coloured by the clock of its flops: the core clock fills the
-die, the SRAM clock sits along the left and right edges beside the two
-channels' banks, and the receive and transmit clocks of the MAC sit below
-the PHY banks at the top.
+freely. The placement of run F, seed 1, which met every clock on the
+committed seed, is shown below and in the run record Complete Design, Place
+and Route of Runs D, E and F. Each tile is coloured by the clock of its
+flops. The core clock fills the die, the SRAM clock sits along the left and
+right edges beside the two channels' banks, and the receive and transmit
+clocks of the MAC sit below the PHY banks at the top.
+
+.. image:: ../runs/design-5/placement.png
 
 The pins fix the outline of each lane. Lane n takes its PHY on top bank n
 and its SRAM channel on one side (channel 0 on the left banks 6 and 7,

@@ -330,11 +330,10 @@ pass and the planted run must fail.
 --------------------
 
 ``release-long`` runs ``make tb-long`` with its build in
-``build/release/long/``. The scenario ``tests/cases/top_long_line_rate.txt``
-offers full-size WRITEs and FLUSHes on both ports with drifting clocks, and
-fails by itself when either port places less than 99 % of the offered
-payload in SRAM. The bar is met when the run passes and its log holds the
-achieved rate of both ports.
+``build/release/long/``, the three full-length scenarios of the
+beadwork-rnic Testbench, section 6.4. Each fails by itself when a port
+falls below its expected rate. The bar is met when the run passes and its
+log holds the achieved rate of both ports of every scenario.
 
 3.8 Bitstream
 -------------

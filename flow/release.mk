@@ -248,15 +248,16 @@ release-four-state-test:
 # -----------------------------------------------------------------------------
 # Full-length runs at line rate
 # -----------------------------------------------------------------------------
-# The scenario fails by itself below its expected rate, and a rate line per
-# port shows that it measured both.
+# Each scenario fails by itself below its expected rate, and a rate line per
+# port of each scenario shows that it measured both ports.
 release-long:
 	mkdir -p $(RELEASE_DIR)/long
 	$(MAKE) --no-print-directory tb-long TB_BUILD=$(RELEASE_DIR)/long > $(RELEASE_DIR)/long/tb-long.out 2>&1; \
 	  status=$$?; tail -20 $(RELEASE_DIR)/long/tb-long.out; \
 	  ports=$$(grep -c "\[rate\] port [01]: achieved" $(RELEASE_DIR)/long/tb-long.out); \
-	  echo "line rate: exit $$status, $$ports of 2 ports measured"; \
-	  [ $$status = 0 ] && [ $$ports = 2 ]
+	  expected=$$((2 * $(words $(TB_LONG_CASES)))); \
+	  echo "line rate: exit $$status, $$ports of $$expected port rates measured"; \
+	  [ $$status = 0 ] && [ $$ports = $$expected ]
 
 # -----------------------------------------------------------------------------
 # Bitstream of the committed seed
