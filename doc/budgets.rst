@@ -360,3 +360,22 @@ The remaining 19 µs of the bound cover the drain of accepted writes, which
 is budgeted with the SRAM controller. The filter runs on ``core_clk``, so a
 loss of PLL B lock during a power failure stops it. That case leaves the
 lanes failed rather than drained.
+
+8 Untimed Pins
+==============
+
+The pins below carry no timing relation to another device, so they have no
+budget. Each is a level that software or a synchronizer samples long after
+it changes, or a clock whose tolerance the clock plan states.
+
+================== ====================================================================
+Pin                Reason
+================== ====================================================================
+``clk_ref_25``     PLL reference, its frequency and jitter are in the clock plan
+``board_reset_n``  asynchronous assertion, release synchronized in every clock domain
+``phy0_reset_n``   held low from a core reset until software releases it
+``phy1_reset_n``   as ``phy0_reset_n``
+``phy0_int_n``     level, two-flop synchronizer, read by software
+``phy1_int_n``     as ``phy0_int_n``
+``led``            LED drive
+================== ====================================================================

@@ -259,34 +259,36 @@ external figure of 120 EBRs is kept as the budget. The design now expects
 ---------
 
 The estimate and the measured figures of each unit are listed below. LUT
-counts are TRELLIS_COMB cells after placement out of context, and the
-figures are per instance.
+counts are TRELLIS_COMB cells after placement out of context, the figures
+are per instance, and every figure was measured on the RTL of release 1.0
+(commit 2d6a610) with the unit's own ``make <unit>-ooc`` target, seed 1.
 
-=================================== ===== ========= ========= ============ ============ ==========
-Unit                                Count Estimated Estimated Measured     Measured     Run
-                                          LUTs      EBRs      LUTs         EBRs
-=================================== ===== ========= ========= ============ ============ ==========
-RGMII MAC with FIFOs and counters   2     2,000     4         1,149        4            ``make mac-ooc``
-RoCEv2 parser and builder with ICRC 2     3,500     16        2,476        4            ``make roce-ooc``, seed 1
-Transport, 256 QP contexts          2     4,500     6         not measured not measured none, not built
-Memory-region table                 2     2,500     6         not measured not measured none, not built
-Range tracker and coverage check    2     8,500     18        not measured not measured none, not built
-Atomic engine with result cache     2     1,500     2         not measured not measured none, not built
-SRAM controller, write queue, drain 2     1,800     6         not measured not measured none, not built
-Register bus, statistics and MDIO   1     2,500     4         1,767        0            ``make mgmt-ooc``
-=================================== ===== ========= ========= ============ ============ ==========
+=================================== ===== ========= ========= ======== ======== ======================
+Unit                                Count Estimated Estimated Measured Measured Run
+                                          LUTs      EBRs      LUTs     EBRs
+=================================== ===== ========= ========= ======== ======== ======================
+RGMII MAC with FIFOs and counters   2     2,000     4         1,215    4        ``make mac-ooc``
+RoCEv2 parser and builder with ICRC 2     3,500     16        2,683    4        ``make roce-ooc``
+Transport, 256 QP contexts          2     4,500     6         5,736    6        ``make transport-ooc``
+Memory-region table                 2     2,500     6         1,106    2        ``make transport-ooc``
+Range tracker and coverage check    2     8,500     18        6,609    22       ``make tracker-ooc``
+Atomic engine with result cache     2     1,500     2         note     note     see below
+SRAM controller, write queue, drain 2     1,800     6         3,040    6        ``make sram-ooc``
+READ engine                         2     none      none      1,650    0        ``make read-ooc``
+Register bus, statistics and MDIO   1     2,500     4         3,678    0        ``make mgmt-ooc``
+=================================== ===== ========= ========= ======== ======== ======================
 
-The parser and builder figure is the sum of ``roce_rx`` (1,317 cells,
-4 EBRs) and ``roce_tx`` (1,159 cells). The management figure is the 1,838
-placed cells less the 71 of the scan harness around the block, and the
-block alone synthesizes to 1,204 LUT4 and 173 CCU2C cells. The
-statistics counters sit in distributed RAM, so the block needs none of its
-four estimated EBRs.
+The parser and builder figure is the sum of ``roce_rx`` (1,319 cells,
+4 EBRs) and ``roce_tx`` (1,364 cells). The transport figure is the sum of
+``transport`` (2,295 cells, 5 EBRs), ``response_queue`` (3,232 cells,
+1 EBR) and ``lane_registers`` (209 cells). The range tracker row is the
+whole sequencer, with the range tracker (2,431 cells and 16 EBRs alone),
+the pending-flush table and the result cache of the atomics, whose six
+EBRs are four more than the two estimated for it. The atomic engine sits in
+the SRAM channel figure. The management figure includes the flush-latency
+histograms and the scan harness around the block. The statistics counters
+sit in distributed RAM, so the block needs none of its four estimated EBRs.
 
-The unit documents give the block RAM of the units not yet measured, as
-designed. The transport holds its contexts in five EBRs and the response
-queue in one, six in all against the six estimated. The memory-region table
-uses two EBRs against six, the range tracker 16 against 18, and the ordered
-write queue of the SRAM channel four against six. These counts follow from
-the memory organization and are not measured. No figure of the whole design
-has been measured yet.
+Two lanes and the management block add up to 47,756 cells, against the
+48,260 of the whole design placed on the device in run F of the run record
+Complete Design, Place and Route of Runs D, E and F.

@@ -39,6 +39,7 @@ Target                      Bar
 ``release-four-state``      no unknown top-level or lane control output after reset
 ``release-four-state-test`` four-state bench passes a clean design and catches a planted unknown
 ``release-long``            full-length runs hold line rate on both ports
+``release-budgets``         every port under an interface timing budget, or listed as untimed
 =========================== ===================================================================
 
 2 Clean Checkout
@@ -344,9 +345,14 @@ seed and writes ``build/release/seed-N/beadwork_top.bit``.
 3.9 Interface budgets
 ---------------------
 
-Each external interface has a timing budget in the interface timing
-budgets, with its assumed figures marked. That document is reviewed by
-hand, and the summary reports this bar as not checked by the flow.
+``release-budgets`` runs ``tools/budget_check.py`` on the pin table and the
+beadwork-rnic Interface Timing Budgets. Each interface, found from the port
+names (RGMII, SRAM, management SPI, MDIO, configuration flash and the
+power-fail input), must have its section, and the section must hold a
+table, a figure marked A for assumed and a margin. Every other port must be
+named in the section on untimed pins. The check must also fail on a copy of
+the budgets in which the MDIO section has lost its assumed marks. It checks
+the structure of the budgets, not their figures.
 
 4 Summary
 =========

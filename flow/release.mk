@@ -17,11 +17,11 @@ RELEASE_SEEDS        := $(FLOW_SEED) $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 
 # bars follow it, place and route and the checks of its results in turn.
 # The netlist bars are skipped when synthesis fails.
 RELEASE_NETLIST_BARS := pnr hold pins crossings netlist pack
-RELEASE_BARS         := crossings-test coverage four-state four-state-test long
+RELEASE_BARS         := crossings-test coverage four-state four-state-test long budgets
 
 .PHONY: release release-synth release-pnr release-hold-probe release-hold release-pins \
         release-crossings release-crossings-test release-coverage release-netlist \
-        release-four-state release-four-state-test release-long release-pack
+        release-four-state release-four-state-test release-long release-pack release-budgets
 
 # -----------------------------------------------------------------------------
 # Synthesis, once for every seed
@@ -258,6 +258,24 @@ release-long:
 	  expected=$$((2 * $(words $(TB_LONG_CASES)))); \
 	  echo "line rate: exit $$status, $$ports of $$expected port rates measured"; \
 	  [ $$status = 0 ] && [ $$ports = $$expected ]
+
+# -----------------------------------------------------------------------------
+# Interface budgets
+# -----------------------------------------------------------------------------
+# Every port is under a budget section with a table, assumed figures and a
+# margin, or is listed as untimed. The check must also fail on a copy of the
+# budgets without the assumed marks of one section.
+RELEASE_BUDGETS      := $(RELEASE_DIR)/budgets
+RELEASE_BUDGET_CHECK := $(RELEASE_PYTHON) tools/budget_check.py --pins constraints/pins.csv
+
+release-budgets:
+	rm -rf $(RELEASE_BUDGETS) && mkdir -p $(RELEASE_BUDGETS)
+	sed '/^5 MDIO/,/^6 Configuration/{/ A *$$/d}' doc/budgets.rst > $(RELEASE_BUDGETS)/unmarked.rst
+	@$(RELEASE_BUDGET_CHECK) --budgets $(RELEASE_BUDGETS)/unmarked.rst > $(RELEASE_BUDGETS)/unmarked.txt; \
+	if [ $$? = 1 ] && grep -q "^FAIL section 'MDIO' lacks a figure marked A" $(RELEASE_BUDGETS)/unmarked.txt; then \
+	  echo "ok   unmarked MDIO budget caught"; \
+	else echo "FAIL unmarked MDIO budget not caught (see $(RELEASE_BUDGETS)/unmarked.txt)"; exit 1; fi
+	$(RELEASE_BUDGET_CHECK) --budgets doc/budgets.rst
 
 # -----------------------------------------------------------------------------
 # Bitstream of the committed seed

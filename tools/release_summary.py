@@ -22,7 +22,7 @@ BARS = (
     ("four-state-test", "four-state run catches its planted unknown"),
     ("long",        "full-length runs hold line rate on both ports"),
     ("pack",        "bitstream packs"),
-    ("budgets",     "each external interface has a timing budget"),
+    ("budgets",     "every port under an interface timing budget or untimed"),
 )
 
 
@@ -144,7 +144,6 @@ def bars(arguments):
             verdicts[key] = "met"
         else:
             verdicts[key] = f"not met (exit {status.strip()}, see bars/{key}.log)"
-    verdicts["budgets"] = "not checked (a document review, outside this flow)"
 
     lines = [f"release of {arguments.commit}" + ("" if arguments.clean else ", NOT A RELEASE (the tree had changes or moved to another commit)")]
     for key, description in BARS:
