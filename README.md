@@ -15,15 +15,16 @@ grade 8 and the CABGA554 package, and is built with the open ECP5 tools.
 ## Status
 
 Release 1.0 is commit b90a709, made by `make clone-release` from a clean
-clone, with every bar of the release met (runs/release, run 3). The figures below come from the runs named with
-them, and each run record names its commit.
+clone, with every bar of the release met (runs/release, run 3). The
+figures below come from the runs named with them, and each run record
+names its commit.
 
 | Item | State |
 |---|---|
 | Release 1.0 bars | all 12 met at commit b90a709: timing, hold, pins, crossings and their self-test, coverage, netlist smoke test, four-state run and its self-test, line rate, bitstream, interface budgets (runs/release, run 3) |
 | Full design on the device | every clock met on the committed seed 1 and on seeds 2 and 3 of four: core clock 90.11, 98.19 and 98.71 MHz against 90, SRAM clock 174.43, 155.21 and 164.15 MHz against 150; seed 4 reached 87.18 MHz on the core clock (runs/design-5, run F, commit 59f6b12, whose RTL is that of release 1.0; the release run gave the same figures) |
 | Hold | met on all four seeds, 0.30 ns of assumed skew, and the check rejects the hold probe (runs/design-5, run F, and the release) |
-| Clock crossings | every crossing listed, synchronized and within its bound on the four routed seeds, 370 checks; SRAM read capture at most 1.46 ns against 5.30 ns (run F) |
+| Clock crossings | every crossing listed, synchronized and within its bound on the four routed seeds, 370 checks; SRAM read capture at most 1.46 ns against 5.30 ns (run F and the release) |
 | Pin and bank plan, 180 of 259 pins, drive, slew and pull on every pin | done, checked against the Trellis database on every CI run |
 | Clock plan, two PLLs, PLL B phase detector at 25 MHz | done |
 | Interface timing budgets | written, every PHY, SRAM, flash, board and FPGA I/O figure marked assumed |
@@ -51,8 +52,8 @@ planted ordering faults in the design, the skeleton image routed and
 packed, the full design synthesized and packed for the device, and the
 planted faults of `tests/faults/table.csv`. Each stage of the device flow
 runs again only when the content of its inputs changes. From a fresh clone
-of commit 2d6a610, with an empty HOME, it passed all 24 targets in 22.1
-minutes on this machine while eight place-and-route runs shared it.
+of commit e5d5676, with an empty HOME, it passed all 24 targets in 19.0
+minutes on this machine.
 
 | Target | Does |
 |---|---|
