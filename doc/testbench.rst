@@ -438,7 +438,7 @@ listed below.
 Command             Arguments                                     Action
 =================== ============================================= ==========================================
 ``name``            one word                                      scenario name in the verdict
-``seed``            one number                                    seed of every random choice
+``seed``            one number                                    seed of both ports' random streams
 ``timeout_us``      one number                                    simulated time after which the run fails
 ``clock``           ``port ppm drift period_us``                  receive clock offset and drift
 ``setup``           ``qps regions``                               board reset, PLL lock, ID, PHY release,
@@ -485,8 +485,10 @@ A stream sends ``count`` operations drawn with the weights of ``mix`` on
 QPs chosen at random among those in use, keeping two frames queued at the
 PHY so that the wire runs at line rate unless ``gap_ns`` is given. Sizes
 are drawn from ``sizes``, offsets from the first ``window`` bytes of the
-region, and ``ackreq`` and ``vlan`` are percentages. The operations are
-listed below.
+region, and ``ackreq`` and ``vlan`` are percentages. Each port draws from
+its own random stream, seeded from the scenario's seed and the port number,
+so the draws of one port do not depend on the order in which the simulator
+runs the two ports' processes. The operations are listed below.
 
 ============ ================================================================================
 Operation    Content

@@ -239,7 +239,7 @@ module tb_top;
   // --------------------------------------------------------------------------
   reference_lane reference[2];
   roce_requester requesters[2];
-  random_source  random;
+  random_source  random[2];
 
   mailbox #(wire_frame) to_fpga[2];
 
@@ -353,7 +353,7 @@ module tb_top;
     region_plan_t  plan;
     logic [23:0]   first_psn;
 
-    requester = new(port, random);
+    requester = new(port, random[port]);
     requester.own_mac            = 48'h0210_0000_0000 | port;
     requester.own_ip             = 32'h0A00_0002 | (port << 8);
     requester.responder_mac      = port_mac(port);
@@ -536,12 +536,19 @@ module tb_top;
     int    qp_last    = -1;
   endclass
 
+  // Each port draws from its own stream, so that its traffic does not depend
+  // on how the simulator interleaves the two ports' processes.
+  function automatic void seed_ports(longint seed);
+    for (int port = 0; port < 2; port++)
+      random[port] = new(seed ^ (64'h5851_F42D_4C95_7F2D * (port + 1)));
+  endfunction
+
   function automatic string pick_operation(traffic_settings settings);
     int total = 0;
     int draw;
     foreach (settings.weights[name])
       total += settings.weights[name];
-    draw = random.range(0, total - 1);
+    draw = random[settings.port].range(0, total - 1);
     foreach (settings.weights[name]) begin
       if (draw < settings.weights[name])
         return name;
@@ -562,7 +569,7 @@ module tb_top;
     end
     if (choices.size() == 0)
       return null;
-    return choices[random.range(0, choices.size() - 1)];
+    return choices[random[settings.port].range(0, choices.size() - 1)];
   endfunction
 
   // A refused request moves the QP to the error state. It is provisioned
@@ -608,12 +615,12 @@ module tb_top;
     longint        offset;
 
     requester = requesters[port];
-    region = requester.regions[length > 1024 ? 0 : random.range(0, 1)];
+    region = requester.regions[length > 1024 ? 0 : random[port].range(0, 1)];
     span   = (settings.window < region.length) ? settings.window : region.length;
     if (length > span)
       length = span;
-    offset = random.range(0, span - length);
-    requester.write_message(qp, region, offset, length, random.percent(settings.ackreq), frames);
+    offset = random[port].range(0, span - length);
+    requester.write_message(qp, region, offset, length, random[port].percent(settings.ackreq), frames);
     if (inject_icrc)
       enqueue(port, requester.corrupted_icrc(frames[0]));
     if (inject_fcs || inject_rx_error) begin
@@ -636,14 +643,14 @@ module tb_top;
     longint        offset;
 
     requester   = requesters[port];
-    region      = requester.regions[random.percent(75) ? 0 : 1];
-    placement   = region.flush_persistent ? random.range(1, 3) : 1;
-    selectivity = random.percent(30);
+    region      = requester.regions[random[port].percent(75) ? 0 : 1];
+    placement   = region.flush_persistent ? random[port].range(1, 3) : 1;
+    selectivity = random[port].percent(30);
     span        = (settings.window < region.length) ? settings.window : region.length;
-    length      = random.percent(5) ? 0 : random.range(1, 8192);
+    length      = random[port].percent(5) ? 0 : random[port].range(1, 8192);
     if (length > span)
       length = span;
-    offset      = random.range(0, span - length);
+    offset      = random[port].range(0, span - length);
     enqueue(port, requester.flush(qp, region, offset, length, placement, selectivity));
   endtask
 
@@ -752,16 +759,16 @@ module tb_top;
     longint offset;
     int     span;
     span   = (settings.window < 8192) ? settings.window : 8192;
-    offset = 8 * random.range(0, span / 8 - 1);
+    offset = 8 * random[port].range(0, span / 8 - 1);
     case (kind)
       "cswap":  directed_atomic(port, qp.index, 0, offset, 8'h13,
-                                64'(random.next()) << 32 | 64'(random.next()),
-                                random.percent(50) ? pair_now(port, 0, offset)
-                                                   : 64'(random.next()), 0);
-      "fadd":   directed_atomic(port, qp.index, 0, offset, 8'h14, 64'(random.range(1, 1000)), 0,
+                                64'(random[port].next()) << 32 | 64'(random[port].next()),
+                                random[port].percent(50) ? pair_now(port, 0, offset)
+                                                   : 64'(random[port].next()), 0);
+      "fadd":   directed_atomic(port, qp.index, 0, offset, 8'h14, 64'(random[port].range(1, 1000)), 0,
                                 0);
       default:  directed_atomic(port, qp.index, 0, offset, 8'h1D,
-                                64'(random.next()) << 32 | 64'(random.next()), 0, 0);
+                                64'(random[port].next()) << 32 | 64'(random[port].next()), 0, 0);
     endcase
   endtask
 
@@ -804,11 +811,11 @@ module tb_top;
         n--;
         continue;
       end
-      size = random.range(settings.size_min, settings.size_max);
+      size = random[port].range(settings.size_min, settings.size_max);
 
       case (operation)
         "write":  send_write(port, qp, settings, size, 0, 0, 0);
-        "multi":  send_write(port, qp, settings, random.range(1025, 4100), 0, 0, 0);
+        "multi":  send_write(port, qp, settings, random[port].range(1025, 4100), 0, 0, 0);
         "fcs":    send_write(port, qp, settings, size, 1, 0, 0);
         "rxerr":  send_write(port, qp, settings, size, 0, 1, 0);
         "icrc":   send_write(port, qp, settings, size, 0, 0, 1);
@@ -820,7 +827,7 @@ module tb_top;
           if (size > span)
             size = span;
           enqueue(port, requester.read_request(qp, requester.regions[0],
-                                               random.range(0, span - size), size));
+                                               random[port].range(0, span - size), size));
         end
         "zread":  enqueue(port, requester.read_request(qp, requester.regions[0], 0, 0));
         "cswap", "fadd", "awrite": send_atomic(port, qp, settings, operation);
@@ -831,7 +838,7 @@ module tb_top;
           else
             enqueue(port, requester.copy(frame));
         end
-        "zero":   enqueue(port, requester.zero_write(qp, random.percent(settings.ackreq)));
+        "zero":   enqueue(port, requester.zero_write(qp, random[port].percent(settings.ackreq)));
         "dup": begin
           frame = requester.duplicate(qp);
           if (frame == null)
@@ -843,9 +850,9 @@ module tb_top;
           // later packet first: one NAK, a silent drop, then both in order
           first_frames.delete();
           second_frames.delete();
-          requester.write_message(qp, requester.regions[0], random.range(0, 4000), size, 1,
+          requester.write_message(qp, requester.regions[0], random[port].range(0, 4000), size, 1,
                                   first_frames);
-          requester.write_message(qp, requester.regions[0], random.range(0, 4000), size, 1,
+          requester.write_message(qp, requester.regions[0], random[port].range(0, 4000), size, 1,
                                   second_frames);
           later = second_frames[0];
           enqueue(port, later);
@@ -860,8 +867,8 @@ module tb_top;
           start_recovery(port, qp, frame);
         end
         "rights": begin
-          frame = requester.raw_write(qp, requester.regions[random.percent(50) ? 2 : 3].va + 64,
-                                      requester.regions[random.percent(50) ? 2 : 3].rkey(), 32, 0);
+          frame = requester.raw_write(qp, requester.regions[random[port].percent(50) ? 2 : 3].va + 64,
+                                      requester.regions[random[port].percent(50) ? 2 : 3].rkey(), 32, 0);
           enqueue(port, frame);
           start_recovery(port, qp, frame);
         end
@@ -871,7 +878,7 @@ module tb_top;
           start_recovery(port, qp, frame);
         end
         "send": begin
-          frame = requester.send_only(qp, random.range(0, 64));
+          frame = requester.send_only(qp, random[port].range(0, 64));
           enqueue(port, frame);
           start_recovery(port, qp, frame);
         end
@@ -1732,7 +1739,7 @@ module tb_top;
           // The seed is parsed first, because Verilator 5.046 passes 0 to the
           // constructor when its argument is a call with a ref argument
           value  = to_integer(tokens[1], good);
-          random = new(value);
+          seed_ports(value);
           if (!good)
             error("scenario", $sformatf("%s: bad seed", command_where));
         end else
@@ -2089,7 +2096,7 @@ module tb_top;
     int    line_number;
 
     line_number = 0;
-    random = new(1);
+    seed_ports(1);
     if ($test$plusargs("verbose"))
       report_pkg::verbose = 1;
     if (!$value$plusargs("scenario=%s", path)) begin
