@@ -13,7 +13,8 @@ work that changed the architecture, and DR-13 while the drain bound was
 derived. DR-14 to DR-19 are the counterexamples of the protocol models that
 are not already covered by an earlier row, DR-20 to DR-22 were found by the
 top-level testbench on the integrated design, DR-23 and DR-24 by the
-unit benches of READ, and DR-25 by the review of the READ job queue. The table gives the fix now in the design, or the
+unit benches of READ, DR-25 by the review of the READ job queue, and DR-26
+by the top-level check of the first access after each reset. The table gives the fix now in the design, or the
 reason there is none, and the test or run that covers the case.
 
 A test named by its target runs in that target. Each counterexample of the
@@ -112,9 +113,10 @@ DR-12 A 720 MHz VCO for the 90 MHz core clock needs  high     The VCO runs at 45
 DR-13 An atomic's credits count its two write cycles medium   An atomic takes 32 credits, at least its make sram-atomic-test (worst channel
       but not its SRAM reads. If 1,024 atomics were           worst channel time from the head of the  time 30 of 32 cycles, asserted in
       dispatched and unexecuted at a power failure,           command FIFO through its search, reads   sram_channel). make tb-short
-      their reads would add about 8,192 cycles to             and turnaround to its retirement, so the (top_power_fail_atomic.txt measures the
-      the drain, 54.6 µs in all.                              credits alone bound the drain to 14.91   drain from the pin, but no atomic was
-                                                              µs.                                      outstanding at the pin).
+      their reads would add about 8,192 cycles to             and turnaround to its retirement, so the (top_power_fail_atomic.txt, three
+      the drain, 54.6 µs in all.                              credits alone bound the drain to 14.91   atomics outstanding at the pin, drain
+                                                              µs.                                      to the last SRAM write measured against
+                                                                                                       14.91 µs).
 DR-14 A requester receives the answer of atomic PSN  medium   Every response entry holds its own copy  make model (message_value_by_reference).
       5 and sends atomic PSN 6, which replaces PSN 5          of the result. A duplicate copies it     make transport-test
       in a cache of the atomic depth. A stale                 from the cache at lookup, or when the    (model_value_by_reference). make
@@ -184,9 +186,20 @@ DR-25 PLL A loses lock while a READ response frame   high     The egress builder
       is being built. The SRAM reset empties the              clear. A frame in progress is finished   take, in the header, stalled on and
       read return FIFO at both ends, and the lane             at its full length with zero payload     after each payload word and at the
       reset of the failed lane clears the read                words and an inverted ICRC, so the       ICRC, on READ ONLY and MIDDLE, which
-      engine, but the egress builder keeps waiting            requester drops it, and it takes no      fail with the clear ignored). No top-
-      for the frame's payload. The next READ packets          more payload words.                      level scenario reaches the case.
-      after provisioning finish the old frame, and
-      every later READ response carries bytes of
-      another packet.
+      engine, but the egress builder keeps waiting            requester drops it, and it takes no      fail with the clear ignored). At the
+      for the frame's payload. The next READ packets          more payload words.                      top level, make tb-short
+      after provisioning finish the old frame, and                                                     (top_first_pll_a.txt, PLL A lost in a
+      every later READ response carries bytes of                                                       READ payload, abandon seen on the probe,
+      another packet.                                                                                  later READs of both lanes checked; a
+                                                                                                       listed miss for DR-26).
+DR-26 PLL A loses lock in mid-traffic. Its outputs   medium   None yet. The lane's alive flag should   make tb-short (top_first_pll_a.txt, a
+      stop, so the SRAM clock stops with the SRAM             fall on the domain reset itself rather   write dispatched 0.32 µs after the loss
+      reset asserted, and the channel's own reset             than on its clocked copy. Writes         never reaches SRAM; a listed miss).
+      copy, a flop on that clock, stays low until             accepted meanwhile are lost, as the
+      the clock returns. The lane is failed only              specification allows for an SRAM reset,
+      then, and for the whole loss the core goes              and no FLUSH covering them is
+      on dispatching writes into a channel whose              acknowledged, because the sequences
+      SRAM end is in reset, against the rules that            stop with the clocks.
+      no port accepts a transfer in reset and that
+      an SRAM reset fails both lanes at once.
 ===== ============================================== ======== ======================================== ========================================

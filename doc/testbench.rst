@@ -39,6 +39,7 @@ File                                Content
 ``tb/top/gray_step_checker.sv``     one-step checker for a Gray-coded register
 ``tb/top/tb_gray_pkg.sv``           count of bound Gray checkers and their failures
 ``tb/top/probes.svh``               paths of the probe points and the Gray checker binds
+``tb/top/reset_checks.svh``         first access after each reset, drain backlog (section 9.2)
 ``tb/top/beadwork_standin.sv``      behavioural responder for the bench self-test (section 8)
 ``tb/top/run_scenarios.py``         runner of scenario files
 ``tb/top/plant_fault.py``           textual fault planted in a copy of the design (section 8.3)
@@ -74,7 +75,9 @@ stopped, or while ``phyN_reset_n`` is low, RXD and RX_CTL are low. After the
 clock starts again the link stays idle for 15 µs, because the receiver
 waits 11.4 µs for a steady clock (beadwork-rnic Specification, section 13.1).
 A frame cut short by a clock stop is sent again whole afterwards, as the
-requester would retry it.
+requester would retry it. The bench can also give the model one frame to
+send with its first byte at a chosen rising RXC edge and a shorter
+preamble, ahead of the link-up wait and of every queued frame.
 
 On the transmit side the model samples TXD and TX_CTL on both edges of TXC.
 It checks the preamble, the SFD, the FCS, TX_ER, the gap before each frame
@@ -434,44 +437,54 @@ argument or a value that is not a number fails the scenario. Commands run in
 order, and ``traffic`` starts a stream in the background. The commands are
 listed below.
 
-=================== ============================================= ==========================================
-Command             Arguments                                     Action
-=================== ============================================= ==========================================
-``name``            one word                                      scenario name in the verdict
-``seed``            one number                                    seed of both ports' random streams
-``timeout_us``      one number                                    simulated time after which the run fails
-``clock``           ``port ppm drift period_us``                  receive clock offset and drift
-``setup``           ``qps regions``                               board reset, PLL lock, ID, PHY release,
-                                                                  addresses, regions and QPs of both lanes
-``traffic``         ``port count mix sizes window ackreq vlan``   random stream, section 6.2
-                    ``gap_ns qps``
-``write``           ``port qp region offset length ackreq``       one WRITE message
-``flush``           ``port qp region offset length placement``    one FLUSH
-                    ``select``
-``read``            ``port qp region offset length``              one READ, zero length allowed
-``compare_swap``    ``port qp region offset compare swap match``  one COMPARE SWAP, ``match=1`` compares
-                                                                  with the pair's predicted value
-``fetch_add``       ``port qp region offset add``                 one FETCH ADD
-``atomic_write``    ``port qp region offset value``               one ATOMIC WRITE
-``retry``           ``port qp read``                              the QP's latest atomic, or READ with
-                                                                  ``read=1``, sent again
-``spin``            ``port qp region offset count``               COMPARE SWAPs that fail, in the
-                                                                  background at line rate
-``arp``             ``port``                                      one ARP request for the port address
-``wait_traffic``                                                  until every stream has been sent
-``wait_us``         one number                                    simulated time
-``quiesce``         ``us``                                        until every predicted response has arrived
-``cable_pull``      ``port us``                                   RXC stopped, STATUS checked during and after
-``lane_reset``      ``port``                                      LANE_RESET, wait for STATUS, provision
-``board_reset``     ``us``                                        ``board_reset_n`` low, then setup again
-``power_fail``      ``drain_us``                                  fall, drain, STATUS and ``mgmt_int_n``,
-                                                                  rise, lane resets, provision
-``pll_loss``        ``pll us``                                    PLL A (``pll=0``) or B loses lock,
-                                                                  lane resets, provision (section 9.2)
-``expect_rate``     ``port percent``                              placed share of the offered payload
-``max_latency_us``  one number                                    bound on any request-to-response time
-``finish``                                                        final FLUSHes, quiet, comparison, verdict
-=================== ============================================= ==========================================
+====================== ============================================= ==========================================
+Command                Arguments                                     Action
+====================== ============================================= ==========================================
+``name``               one word                                      scenario name in the verdict
+``seed``               one number                                    seed of both ports' random streams
+``timeout_us``         one number                                    simulated time after which the run fails
+``clock``              ``port ppm drift period_us``                  receive clock offset and drift
+``setup``              ``qps regions``                               board reset, PLL lock, ID, PHY release,
+                                                                     addresses, regions and QPs of both lanes
+``traffic``            ``port count mix sizes window ackreq vlan``   random stream, section 6.2
+                       ``gap_ns qps``
+``write``              ``port qp region offset length ackreq``       one WRITE message
+``flush``              ``port qp region offset length placement``    one FLUSH
+                       ``select``
+``read``               ``port qp region offset length``              one READ, zero length allowed
+``compare_swap``       ``port qp region offset compare swap match``  one COMPARE SWAP, ``match=1`` compares
+                                                                     with the pair's predicted value
+``fetch_add``          ``port qp region offset add``                 one FETCH ADD
+``atomic_write``       ``port qp region offset value``               one ATOMIC WRITE
+``retry``              ``port qp read``                              the QP's latest atomic, or READ with
+                                                                     ``read=1``, sent again
+``spin``               ``port qp region offset count``               COMPARE SWAPs that fail, in the
+                                                                     background at line rate
+``arp``                ``port``                                      one ARP request for the port address
+``wait_traffic``                                                     until every stream has been sent
+``wait_us``            one number                                    simulated time
+``quiesce``            ``us``                                        until every predicted response has arrived
+``cable_pull``         ``port us``                                   RXC stopped, STATUS checked during and after
+``lane_reset``         ``port``                                      LANE_RESET, wait for STATUS, provision
+``board_reset``        ``us``                                        ``board_reset_n`` low, then setup again
+``power_fail``         ``drain_us``                                  fall, drain, STATUS and ``mgmt_int_n``,
+                                                                     rise, lane resets, provision
+``power_fail_backlog`` ``lane atomics drain_us limit_us``            ``power_fail`` once the lane holds the
+                                                                     given number of atomics dispatched and
+                                                                     not in SRAM, backlog and drain reported
+``first_receive``      ``port us qp offset``                         RXC stopped, then a WRITE on the QP in
+                                                                     the first RXC cycle after the receive
+                                                                     reset (section 9.2)
+``pll_a_first``        ``read_port arp_port us``                     PLL A lost in a READ frame of one port,
+                                                                     ARP request on the other (section 9.2)
+``lane_first``         ``port qp``                                   ``lane_reset``, then a WRITE on the QP
+                                                                     (section 9.2)
+``pll_loss``           ``pll us``                                    PLL A (``pll=0``) or B loses lock,
+                                                                     lane resets, provision (section 9.2)
+``expect_rate``        ``port percent``                              placed share of the offered payload
+``max_latency_us``     one number                                    bound on any request-to-response time
+``finish``                                                           final FLUSHes, quiet, comparison, verdict
+====================== ============================================= ==========================================
 
 During a lane reset and the recovery from a power fail, ARP requests from
 changing sender addresses flow back to back. Those that arrive after STATUS
@@ -556,8 +569,10 @@ Scenario                    Content
                             lost, duplicate READs, then mixed traffic with retries (DR-6)
 ``top_failed_compares``     2,200 failed COMPARE SWAPs on port 0, then a WRITE, a FLUSH and
                             atomics that must still execute (DR-9)
-``top_power_fail_atomic``   power fail with READs half sent and atomics in the queue, drain
-                            judged and reported from the pin (DR-7, DR-13)
+``top_power_fail_atomic``   power fail once lane 0 holds atomics dispatched behind a write
+                            burst and a pending persistence FLUSH, with READs half sent,
+                            backlog reported at the pin and the latch, drain measured to the
+                            last SRAM write at the pins (DR-7, DR-13)
 ``top_lane_reset_atomic``   lane reset of each port with atomics and READs pending (DR-10)
 ``top_pll_loss``            PLL B and then PLL A lose lock in mid-traffic (section 9.2)
 ``top_management``          global and lane registers, QP and region refusals, LEDs, PHY
@@ -566,6 +581,14 @@ Scenario                    Content
 ``top_read_backlog``        eight READs of 16 KiB on port 0 ahead of WRITEs with AckReq and
                             FLUSHes of two other QPs, more READs than the read engine has
                             jobs (DR-24)
+``top_first_receive``       RXC of each port stopped in mid-traffic, then a WRITE in the
+                            first RXC cycle after the receive reset (section 9.2)
+``top_first_pll_a``         PLL A lost while lane 0 builds a READ frame, the first transmit
+                            frame and the SRAM pins after the reset, later READs of both
+                            lanes (section 9.2, DR-25)
+``top_first_lane``          lane reset of port 0 in mid-traffic, sequencer ready in the first
+                            cycle after the stop, first WRITE after provisioning
+                            (section 9.2)
 =========================== =================================================================
 
 6.4 Long runs
@@ -721,33 +744,78 @@ and transmit domains together as the specification has them. After a lock
 loss both lanes are failed, and the bench requests a lane reset of both and
 provisions them again.
 
-An access in the first cycle after a reset is checked at the top level only
-where the bench can see that cycle. The bench watches the core domain reset
-inside the design and starts a register read of ID whose chip select falls
-in the first core cycle after it ends, and the read must return the ID
-value. The other first accesses are checked cycle by cycle in the unit
-benches only, or not at all, as listed below.
+The first access after each reset is checked at the top level with the
+probes of ``tb/top/reset_checks.svh``, which name the domain resets, the
+MAC's own resets and the lane's stop and sequencer inside the design. The
+commands that check a first access also arm monitors that fail the run
+when a port takes a transfer while the logic behind it is in reset: a
+transmit beat taken by the MAC while either half of its FIFO is in reset,
+a write or atomic dispatched while the lane is stopped, a command taken by
+the channel's core end while the SRAM domain is in reset, and a command
+taken by the write queue while its own reset copy is high. Each check and
+its scenario are listed below.
 
-=============== ============================== ============================== ===============================================
-Reset           Cause in the bench             Scenario                       First access after the reset
-=============== ============================== ============================== ===============================================
-Board           ``board_reset_n`` low          ``top_board_reset``, and the   register read in the first core cycle, at the
-                                               setup of every scenario        top level. RGMII and SRAM in the unit benches.
-Core            PLL B lock lost for 4 µs       ``top_pll_loss``               register read in the first core cycle, at the
-                                                                              top level
-SRAM and        PLL A lock lost for 4 µs       ``top_pll_loss``               transmitter in the unit bench only
-transmit                                                                      (``make mac-test``). No bench checks the first
-                                                                              SRAM command in the first cycle after an SRAM
-                                                                              reset.
-Receive, port n RXC stopped for 60 µs          ``top_cable_pull``             unit bench only (``make mac-test``,
-                                                                              ``rx_first_cycle``). At the top level the PHY
-                                                                              model keeps the link idle for 15 µs after the
-                                                                              clock returns.
-Lane reset      LANE_RESET written             ``top_lane_reset``,            unit benches only (``make sequencer-test``,
-                                               ``top_lane_reset_atomic``,     ``make sram-test``). At the top level an ARP
-                                               ``top_power_fail``             request reaches the lane within one frame and
-                                                                              one status poll of the end.
-=============== ============================== ============================== ===============================================
+=============== ============================== ======================== ===============================================
+Reset           Cause in the bench             Scenario                 First access after the reset
+=============== ============================== ======================== ===============================================
+Board           ``board_reset_n`` low          ``top_board_reset``,     register read whose chip select falls in the
+                                               the setup of every       first core cycle after the core reset, which
+                                               scenario                 must return the ID value
+Core            PLL B lock lost for 4 µs       ``top_pll_loss``         the same register read after the core reset
+Receive, port n RXC stopped for 20 µs          ``top_first_receive``    a WRITE with a one-byte preamble whose first
+                                                                        byte reaches the framer in the first RXC cycle
+                                                                        after the receive reset. The reset must end on
+                                                                        the third RXC edge after its cause, the framer
+                                                                        must hold the preamble byte after that first
+                                                                        edge and be in its preamble state after the
+                                                                        next, and the WRITE must be answered and land.
+                                                                        A byte one edge earlier is lost in reset, and
+                                                                        the frame with it.
+Transmit        PLL A lock lost for 6 µs       ``top_first_pll_a``      an ARP request reaches the quiet port during
+                                                                        the loss. ``tx_rst`` must end on the third
+                                                                        transmit edge after LOCK and each half of the
+                                                                        MAC's FIFO on the third edge of its clock after
+                                                                        that, the reply must be waiting when the MAC
+                                                                        becomes ready, the framer must take it in the
+                                                                        cycle its length arrives, TX_CTL must rise four
+                                                                        transmit edges later, and the first frame on
+                                                                        the pins must be that reply with a good FCS
+SRAM            the same PLL A loss            ``top_first_pll_a``      no SRAM write at the pins from the third SRAM
+                                                                        cycle of the domain reset to its end, and no
+                                                                        command taken at either end of the command
+                                                                        FIFO while the SRAM domain is in reset. An SRAM
+                                                                        reset fails the lane (beadwork-rnic
+                                                                        Specification, section 13.3), so no WRITE can
+                                                                        reach the SRAM before the lane reset and the
+                                                                        provisioning that follow, and the first SRAM
+                                                                        cycle after the reset carries no command.
+Lane reset      LANE_RESET written             ``top_first_lane``       the sequencer must be ready and out of its stop
+                                                                        in the first core cycle after the lane stop
+                                                                        falls, no write may be dispatched while the
+                                                                        lane is stopped, and the first WRITE sent once
+                                                                        the QPs are provisioned must be dispatched and
+                                                                        answered
+=============== ============================== ======================== ===============================================
+
+The PLL model stops its outputs while LOCK is low, so the SRAM and transmit
+domains see no clock edge for most of their reset, and the SRAM check
+covers the edges after the clocks return. A RoCE request cannot be placed
+at the pins so that it reaches the sequencer in the first core cycle of a
+running lane, because every QP of the lane is invalid until it is
+provisioned again, so the lane check is made at the sequencer.
+
+``top_first_pll_a`` also reaches the case of DR-25 at the top level. PLL A
+is lost while lane 0's egress builds the payload of a READ response frame
+and another frame is on the wire of port 0. The frame on the wire is cut,
+which the PHY model sees as a bad FCS, and the lane clear after the loss
+must make the egress abandon the frame it builds, which the bench sees on
+the probe of the abandon. The MAC drops the rest of that frame, because its
+head was lost in the transmit reset. Should an abandoned frame reach the
+pins whole, the reference model accepts it with its wrong ICRC, once for
+each abandon on the probe. READ responses of both lanes after the
+recovery must then carry the predicted bytes. A plain lane reset waits for
+the payload of every taken READ packet before it clears the lane, so it
+never abandons a frame.
 
 9.3 Limits
 ----------
@@ -795,9 +863,23 @@ minutes with eight at a time, depending on the load.
   WRITE, FLUSH and atomics that follow are all answered, so the empty
   entries return their credits (DR-9).
 * ``top_power_fail_atomic`` starts no frame on either port after the
-  latched power fail reaches the transmitters. No write or atomic was
-  outstanding at the pin in that run, so it does not reach the backlog of
-  DR-13.
+  latched power fail reaches the transmitters. The pin falls with three
+  atomics of lane 0 dispatched and not in SRAM, one of them still
+  outstanding at the latch 0.73 µs later, and the last SRAM write at the
+  pins comes 0.90 µs after the pin, against the specification's 14.91 µs.
+  No larger backlog was reached, because the channel retires a write burst
+  and the atomics behind its FLUSH faster than one port delivers them, so
+  the bound for a full queue still rests on the credits and the SRAM
+  bench (DR-13).
+* ``top_first_receive`` takes a WRITE from the first RXC cycle after the
+  receive reset of each port, 11.6 µs after the clock returns.
+* ``top_first_pll_a`` sends the ARP reply 0.29 µs after PLL A locks again,
+  0.27 µs after ``tx_rst`` ends, and its lane 0 egress abandons the READ
+  frame it was building at the lane clear. The run fails on DR-26 and is
+  a listed miss.
+* ``top_first_lane`` finds the sequencer ready in the first core cycle
+  after the lane stop, and the first WRITE after provisioning is
+  dispatched 2.6 µs after it is queued.
 * ``top_pll_loss`` reads the ID register in the first core cycle after the
   core reset, at power-up and after the PLL B loss, and every predicted
   response is answered after both lock losses and the lane resets.

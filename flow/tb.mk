@@ -24,7 +24,7 @@ TB_MODELS     := tb/models/rgmii_phy_model.sv tb/models/zbt_sram_model.sv \
                  tb/models/mdio_phy_model.sv tb/models/spi_flash_model.sv
 TB_CHECKERS   := tb/top/gray_step_checker.sv tb/top/ordering_checker.sv
 TB_BENCH      := $(TB_PACKAGES) $(TB_MODELS) $(TB_CHECKERS) tb/top/tb_top.sv
-TB_HEADERS    := tb/top/probes.svh
+TB_HEADERS    := tb/top/probes.svh tb/top/reset_checks.svh
 
 TB_VERILATOR  := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
@@ -38,7 +38,7 @@ TB_SHORT_CASES := $(addprefix tests/cases/top_,$(addsuffix .txt, \
                   load cable_pull lane_reset board_reset power_fail \
                   read_sizes read_race read_atomic_pair atomics atomic_flush atomic_retry \
                   failed_compares power_fail_atomic lane_reset_atomic pll_loss management \
-                  read_backlog))
+                  read_backlog first_receive first_pll_a first_lane))
 TB_LONG_CASES  := $(addprefix tests/cases/top_long_,$(addsuffix .txt, \
                   line_rate read_write atomic_mix))
 TB_FAULT_TABLE := tests/cases/top_faults.txt
@@ -102,8 +102,11 @@ $(TB_STANDIN_BIN): $(TB_BENCH) $(TB_HEADERS) tb/top/beadwork_standin.sv
 	  || { tail -40 $(TB_BUILD)/standin/build.log; exit 1; }
 
 # The stand-in has no PLL, MDIO master or flash master, so the lock-loss and
-# management scenarios run on the design only
-TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt,$(TB_SHORT_CASES))
+# management scenarios run on the design only, and neither do those that
+# watch the design's resets
+TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt %/top_first_receive.txt \
+                    %/top_first_pll_a.txt %/top_first_lane.txt %/top_power_fail_atomic.txt, \
+                    $(TB_SHORT_CASES))
 
 tb-standin: $(TB_STANDIN_BIN)
 	$(TB_RUNNER) --binary $(TB_STANDIN_BIN) --logs $(TB_BUILD)/standin/short \

@@ -91,6 +91,22 @@ module rgmii_phy_model #(
     return to_fpga.num() + (retry_frame != null ? 1 : 0);
   endfunction
 
+  // A frame sent with its first byte at a given rising RXC edge, ahead of
+  // the link-up wait and of every queued frame. The edge is counted in
+  // rises, and a frame whose edge has passed is sent at once and reported.
+  longint    rises           = 0;
+  wire_frame timed_frame;
+  longint    timed_rise      = -1;
+  int        timed_preamble  = 7;
+  longint    timed_sent_rise = -1;
+
+  task automatic send_timed(wire_frame frame, longint rise, int preamble);
+    timed_frame     = frame;
+    timed_rise      = rise;
+    timed_preamble  = preamble;
+    timed_sent_rise = -1;
+  endtask
+
   initial begin
     rxc    = 1'b0;
     rx_ctl = 1'b0;
@@ -111,6 +127,7 @@ module rgmii_phy_model #(
     edge_due += half / 2.0;
     #(edge_due - $realtime);
     rxc = 1'b1;
+    rises++;
 
     edge_due += half / 2.0;
     #(edge_due - $realtime);
@@ -149,6 +166,7 @@ module rgmii_phy_model #(
     int          gap;
     int          error_at;
     bit          was_cut;
+    int          preamble;
 
     gap = MIN_GAP_BYTES;
     #1;
@@ -160,8 +178,17 @@ module rgmii_phy_model #(
         gap = MIN_GAP_BYTES - LINK_UP_BYTES;
       end
 
-      frame = null;
-      if (gap >= MIN_GAP_BYTES) begin
+      frame    = null;
+      preamble = 7;
+      if (timed_frame != null && rises + 1 >= timed_rise) begin
+        frame           = timed_frame;
+        preamble        = timed_preamble;
+        timed_frame     = null;
+        timed_sent_rise = rises + 1;
+        if (timed_sent_rise != timed_rise)
+          error(name, $sformatf("timed frame due at RXC rise %0d sent at rise %0d", timed_rise,
+                                timed_sent_rise));
+      end else if (gap >= MIN_GAP_BYTES) begin
         if (retry_frame != null) begin
           frame = retry_frame;
           retry_frame = null;
@@ -179,7 +206,7 @@ module rgmii_phy_model #(
 
       // preamble, SFD, frame and FCS
       line.delete();
-      repeat (7) line.push_back(8'h55);
+      repeat (preamble) line.push_back(8'h55);
       line.push_back(8'hD5);
       foreach (frame.bytes[i])
         line.push_back(frame.bytes[i]);
@@ -231,6 +258,8 @@ module rgmii_phy_model #(
   logic        low_valid;
   realtime     low_time;
   longint      frames_received = 0;
+  longint      frames_spoiled  = 0;     // bad preamble, FCS or TX_ER
+  wire_frame   last_received;
   int          pin_errors      = 0;
 
   always @(posedge txc) begin
@@ -259,6 +288,9 @@ module rgmii_phy_model #(
                          == get_le32(receiving, receiving.size() - 4);
       end
       frames_received++;
+      if (!frame.preamble_good || !frame.fcs_good || frame.tx_error)
+        frames_spoiled++;
+      last_received = frame;
       idle_bytes = 0;
       from_fpga.put(frame);
     end

@@ -265,6 +265,19 @@ module ordering_checker #(
       outstanding.delete(ids[i]);
   endfunction
 
+  // Dispatched and not yet in SRAM, by kind
+  function automatic void count_outstanding(int lane, output int writes, output int atomics);
+    writes  = 0;
+    atomics = 0;
+    foreach (outstanding[id])
+      if (outstanding[id].lane == lane) begin
+        if (outstanding[id].atomic)
+          atomics++;
+        else
+          writes++;
+      end
+  endfunction
+
   function automatic void prune(int lane, int qp);
     write_entry kept[$];
     qp_history  history;

@@ -68,4 +68,16 @@
 `define TB_PLL_A      tb_top.dut.pll_a
 `define TB_PLL_B      tb_top.dut.pll_b
 `define TB_CORE_RESET tb_top.dut.core_rst
+
+// Domain resets, the MAC and the lane of each port, for the first access
+// after each reset
+`define TB_RESET_PROBES
+`define TB_PROBE_TX_CLK        tb_top.dut.tx_clk
+`define TB_PROBE_SRAM_CLK      tb_top.dut.sram_clk
+`define TB_PROBE_PLL_A_LOCK    tb_top.dut.pll_a_locked
+`define TB_PROBE_TX_RESET      tb_top.dut.tx_rst
+`define TB_PROBE_SRAM_RESET    tb_top.dut.sram_rst
+`define TB_PROBE_LATCH         tb_top.dut.core.power_fail_latched
+`define TB_PROBE_MAC(index)    tb_top.dut.core.lanes[index].mac
+`define TB_PROBE_LANE(index)   tb_top.dut.core.lanes[index].lane
 `endif

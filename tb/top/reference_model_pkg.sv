@@ -251,6 +251,12 @@ package reference_model_pkg;
     longint       atomics_failed     = 0;
     longint       naks_predicted     = 0;
     longint       responses_matched  = 0;
+
+    // The egress finishes a frame cut off by a lane clear with a wrong ICRC
+    // (beadwork-rnic Specification, section 13.2). The bench allows one
+    // such frame per clear that the egress took in the middle of a frame.
+    int           abandoned_allowed  = 0;
+    int           abandoned_seen     = 0;
     realtime      latency_max        = 0.0;
 
     function new(int index);
@@ -1082,6 +1088,12 @@ package reference_model_pkg;
       expected_response  expected;
 
       problem = decode_frame(frame.bytes, fields);
+      if (problem == "ICRC" && abandoned_seen < abandoned_allowed) begin
+        abandoned_seen++;
+        note(name, $sformatf("frame abandoned at a lane clear, %0d bytes with a wrong ICRC",
+                             frame.bytes.size()));
+        return;
+      end
       if (problem != "") begin
         error(name, $sformatf("malformed frame from the FPGA: %s", problem));
         return;

@@ -1552,6 +1552,8 @@ module tb_top;
     endcase
   endfunction
 
+  `include "reset_checks.svh"
+
   // --------------------------------------------------------------------------
   // Scenario file
   // --------------------------------------------------------------------------
@@ -2080,6 +2082,29 @@ module tb_top;
           compare_bytes(received, expected, $sformatf("%s: READ at %06h", command_where,
                                                       number("address", 0)));
         end
+      end
+
+      "first_receive": begin
+        if (parse_arguments(tokens, "port us qp offset") && required("port") && required("qp"))
+          first_receive(number("port", 0), real_number("us", 20.0), number("qp", 0),
+                        number("offset", 0));
+      end
+
+      "pll_a_first": begin
+        if (parse_arguments(tokens, "read_port arp_port us") && required("read_port")
+            && required("arp_port"))
+          pll_a_first(number("read_port", 0), number("arp_port", 1), real_number("us", 4.0));
+      end
+
+      "lane_first": begin
+        if (parse_arguments(tokens, "port qp") && required("port") && required("qp"))
+          lane_first(number("port", 0), number("qp", 0));
+      end
+
+      "power_fail_backlog": begin
+        if (parse_arguments(tokens, "lane atomics drain_us limit_us") && required("atomics"))
+          power_fail_backlog(number("lane", 0), number("atomics", 1),
+                             real_number("drain_us", 40.0), real_number("limit_us", 1000.0));
       end
 
       "finish": finish_scenario();
