@@ -633,7 +633,8 @@ Target                   Action
 ``tb-long``              the scenarios of section 6.4
 ``tb-checker-test``      the synthetic traces of section 4.4
 ``tb-standin``           the scenarios of section 6.3 on the stand-in of section 8, except
-                         ``top_pll_loss``
+                         ``top_pll_loss``, ``top_management`` and the four that watch the
+                         design's resets through its probes (section 9.2)
 ``tb-faults``            the planted faults of section 8.2, or a copy of the design
                          named by ``TB_FAULT_RTL_DIR``
 ``tb-early-flush``       rule 1 against a fault planted in a copy of the design (section 8.3)

@@ -123,10 +123,12 @@
     #0.001;
   endtask
 
+`ifdef TB_RESET_PROBES
   task automatic core_edge();
     @(posedge probe_core_clk);
     #0.001;
   endtask
+`endif
 
   // RXC stops for a cable pull. The receive reset ends on the third RXC edge
   // after its cause falls, and the IDDR cell delays the input by one edge,
