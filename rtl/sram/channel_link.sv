@@ -5,6 +5,7 @@
 module channel_link (
   input  logic sram_clk,
   input  logic sram_rst,
+  input  logic domain_rst,        // asynchronous assertion
 
   input  logic clear_request,     // core clock level
   input  logic power_fail,        // core clock level
@@ -53,7 +54,6 @@ module channel_link (
     if (sram_rst) begin
       state          <= LINK_RUN;
       ack            <= 1'b0;
-      alive          <= 1'b0;
       fresh          <= 1'b1;
       clear_counters <= 1'b0;
     end else begin
@@ -69,10 +69,9 @@ module channel_link (
           end
 
         LINK_ACKED:
-          if (!ack && !clear_counters) begin
-            ack   <= 1'b1;
-            alive <= 1'b1;
-          end else if (ack && !request_synced) begin
+          if (!ack && !clear_counters)
+            ack <= 1'b1;
+          else if (ack && !request_synced) begin
             ack   <= 1'b0;
             fresh <= 1'b0;
             state <= LINK_RUN;
@@ -82,6 +81,17 @@ module channel_link (
           state <= LINK_RUN;
       endcase
     end
+
+  // The alive flag clears on the reset itself, because a PLL A loss stops
+  // the SRAM clock with the reset asserted and a synchronous clear would
+  // wait for the clock to return while the core kept dispatching.
+  always_ff @(posedge sram_clk or posedge domain_rst)
+    if (domain_rst)
+      alive <= 1'b0;
+    else if (sram_rst)
+      alive <= 1'b0;
+    else if (state == LINK_ACKED && !ack && !clear_counters)
+      alive <= 1'b1;
 
   // A record cut short by the clear may have left part of itself in the
   // FIFO, so the mover drops every word that arrives until the clear ends.

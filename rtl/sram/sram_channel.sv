@@ -452,6 +452,7 @@ module sram_channel
   channel_link link (
     .sram_clk       (sram_clk),
     .sram_rst       (sram_rst_link),
+    .domain_rst     (sram_rst),
     .clear_request  (clear_request),
     .power_fail     (power_fail_latched),
     .fifo_rst       (fifo_rst),
