@@ -80,6 +80,8 @@ module write_queue
   logic                      word_in;
   logic [35:0]               word_data;
   logic                      entry_full;
+  logic                      header_open;
+  logic                      mover_ready;
   logic [QUEUE_BITS-1:0]     queue_write;
   logic [QUEUE_BITS-1:0]     entry_start;
   logic [WORD_ADDR_BITS-1:0] entry_word_addr;
@@ -97,12 +99,13 @@ module write_queue
   // While the SRAM end clears, every word left in the FIFO is dropped. An
   // atomic header is taken only once the entry ahead of it is in the write
   // stage, so the engine starts after every earlier entry has been appended.
-  // move_open and move_discard are never high together.
+  // move_open and move_discard are never high together. header_open is
+  // the header state with no marker seen and room in the list, and
+  // mover_ready adds the data and operand states.
   assign moving        = !state[MOVE_HEADER];
-  assign fifo_ready    = move_discard ||
-                         (move_open && (state[MOVE_DATA] || state[MOVE_OPERANDS] ||
-                                        (state[MOVE_HEADER] && !marker_seen && !entry_full)));
-  assign header_take   = fifo_valid && state[MOVE_HEADER] && move_open && !marker_seen && !entry_full;
+  assign fifo_ready    = move_discard || (move_open && mover_ready);
+  assign header_take   = fifo_valid && move_open && header_open;
+
   // The header fields come from the FIFO's registered copy of bits 35:21
   logic [1:0] fifo_op;
   logic [8:0] fifo_count;
@@ -117,28 +120,56 @@ module write_queue
   assign operand_in       = fifo_valid && state[MOVE_OPERANDS] && move_open;
   assign word_data        = state[MOVE_ATOMIC] ? engine_word : fifo_data;
 
-  // The states are exclusive, so each register has its own enable
+  // header_open and mover_ready are loaded with the values their terms take
+  // in the next cycle, so the pop is one gate from flops. The events below
+  // are each formed from a few flops and kept as nets of their own, so the
+  // next values are shallow sums of them.
+  (* keep *) logic take_data;
+  (* keep *) logic take_atomic;
+  (* keep *) logic take_drain;
+  (* keep *) logic data_end;
+  (* keep *) logic operands_end;
+  (* keep *) logic atomic_end;
+  (* keep *) logic abort_move;
+  (* keep *) logic room;
+  logic            leave;
+  logic [3:0]      state_next;
+  logic            header_open_next;
+
+  assign take_data    = fifo_valid && move_open && header_open && fifo_op != CHANNEL_DRAIN && !header_atomic;
+  assign take_atomic  = fifo_valid && move_open && header_open && header_atomic;
+  assign take_drain   = fifo_valid && move_open && header_open && fifo_op == CHANNEL_DRAIN;
+  assign data_end     = fifo_valid && move_open && state[MOVE_DATA] && word_last;
+  assign operands_end = fifo_valid && move_open && state[MOVE_OPERANDS] && operands_left == 2'd0;
+  assign atomic_end   = engine_word_valid && !move_abort && state[MOVE_ATOMIC] && word_last;
+  assign abort_move   = move_abort && moving;
+  assign room         = !(marker_seen && !clear_marker) && !entry_full;
+
+  // An abort wins over every other event
+  assign leave                    = abort_move || data_end || atomic_end;
+  assign state_next[MOVE_HEADER]   = leave || (state[MOVE_HEADER] && !take_data && !take_atomic);
+  assign state_next[MOVE_DATA]     = take_data || (state[MOVE_DATA] && !abort_move && !data_end);
+  assign state_next[MOVE_OPERANDS] = take_atomic || (state[MOVE_OPERANDS] && !abort_move && !operands_end);
+  assign state_next[MOVE_ATOMIC]   = !abort_move && (operands_end || (state[MOVE_ATOMIC] && !atomic_end));
+  assign header_open_next         = room && (leave || (state[MOVE_HEADER] && !header_take));
+
   always_ff @(posedge sram_clk)
-    if (sram_rst)
-      state <= 4'b1 << MOVE_HEADER;
-    else if (move_abort && moving)
-      state <= 4'b1 << MOVE_HEADER;
-    else if (header_take && fifo_op != CHANNEL_DRAIN)
-      state <= header_atomic ? 4'b1 << MOVE_OPERANDS : 4'b1 << MOVE_DATA;
-    else if (operand_in && operands_left == 2'd0)
-      state <= 4'b1 << MOVE_ATOMIC;
-    else if (word_in && word_last)
-      state <= 4'b1 << MOVE_HEADER;
+    if (sram_rst) begin
+      state       <= 4'b1 << MOVE_HEADER;
+      marker_seen <= 1'b0;
+      header_open <= 1'b1;
+      mover_ready <= 1'b1;
+    end else begin
+      state       <= state_next;
+      marker_seen <= take_drain || (marker_seen && !clear_marker);
+      header_open <= header_open_next;
+      mover_ready <= state_next[MOVE_DATA] || state_next[MOVE_OPERANDS] || header_open_next;
+    end
 
   always_ff @(posedge sram_clk)
     if (sram_rst)                 queue_write <= '0;
     else if (move_abort && moving) queue_write <= entry_start;
     else if (word_in)             queue_write <= queue_write + 1'b1;
-
-  always_ff @(posedge sram_clk)
-    if (sram_rst)                                           marker_seen <= 1'b0;
-    else if (header_take && fifo_op == CHANNEL_DRAIN) marker_seen <= 1'b1;
-    else if (clear_marker)                                  marker_seen <= 1'b0;
 
   // The entry registers load the FIFO head in every cycle of the header
   // state, so their enables do not wait for the take. Until the take they
@@ -252,9 +283,8 @@ module write_queue
   logic [SEARCH_BITS-1:0]     search_memory [ENTRY_DEPTH];
   logic [ENTRY_BITS:0]        entry_write;
   logic [ENTRY_BITS:0]        entry_read;
-  logic [ENTRY_BITS:0]        entry_count;
-  logic [ENTRY_BITS:0]        entry_count_up;
-  logic [ENTRY_BITS:0]        entry_count_down;
+  logic [ENTRY_BITS:0]        entry_read_next;
+  logic                       head_last;
   logic [SEARCH_BITS-1:0]     search_entry;
 
   assign search_entry = {entry_start,
@@ -273,42 +303,66 @@ module write_queue
 
   assign {head_empty, head_pair, head_single, head_word_count, head_word_addr} =
            entry_memory[entry_read[ENTRY_BITS-1:0]];
-  assign head_valid    = entry_count != '0;
   assign search_record = search_memory[search_slot];
   assign entry_tail    = entry_write[ENTRY_BITS-1:0];
 
-  assign entry_count_up   = entry_count + 1'b1;
-  assign entry_count_down = entry_count - 1'b1;
+  // head_valid is a flop. The head entry is the last one when the write
+  // pointer equals the read pointer's successor, which is kept in a register.
+  assign head_last = entry_write == entry_read_next;
 
-  // The full flag is registered from the unretired count a cycle late, and
-  // an entry may be in the write stage, so three slots stay in reserve. The
-  // counts' next values are formed ahead of the steps that select them.
-  logic [ENTRY_BITS:0] unretired_up;
-  logic [ENTRY_BITS:0] unretired_down;
+  // The list is full at ENTRY_DEPTH - 3 unretired entries. header_open takes
+  // the flag a cycle late, and an entry may be in the write stage, so three
+  // slots stay in reserve. The flag steps with the count, and the count's
+  // next values are formed ahead of the steps that select them.
+  localparam logic [ENTRY_BITS:0] FULL_COUNT = (ENTRY_BITS + 1)'(ENTRY_DEPTH - 3);
+
+  (* keep *) logic [ENTRY_BITS:0] unretired_up;
+  (* keep *) logic [ENTRY_BITS:0] unretired_down;
+  logic                           full_up;
+  logic                           full_down;
 
   assign unretired_up   = unretired + 1'b1;
   assign unretired_down = unretired - 1'b1;
+  assign full_up        = unretired >= FULL_COUNT - 1'b1;
+  assign full_down      = unretired > FULL_COUNT;
 
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
-      entry_write    <= '0;
-      entry_read     <= '0;
-      entry_count    <= '0;
-      unretired      <= '0;
-      unretired_none <= 1'b1;
-      entry_full     <= 1'b0;
+      entry_write     <= '0;
+      entry_read      <= '0;
+      entry_read_next <= (ENTRY_BITS + 1)'(1);
+      head_valid      <= 1'b0;
+      unretired       <= '0;
+      unretired_none  <= 1'b1;
+      entry_full      <= 1'b0;
     end else begin
-      if (append_step) entry_write  <= entry_write + 1'b1;
-      if (head_pop)    entry_read   <= entry_read + 1'b1;
-      if (append_step && !head_pop)      entry_count <= entry_count_up;
-      else if (!append_step && head_pop) entry_count <= entry_count_down;
-      if (append_step && !retire_step)      unretired <= unretired_up;
-      else if (!append_step && retire_step) unretired <= unretired_down;
+      if (append_step) entry_write <= entry_write + 1'b1;
+      if (head_pop) begin
+        entry_read      <= entry_read_next;
+        entry_read_next <= entry_read_next + 1'b1;
+      end
+      head_valid <= append_step || (head_valid && !(head_pop && head_last));
+      if (append_step && !retire_step) begin
+        unretired  <= unretired_up;
+        entry_full <= full_up;
+      end else if (!append_step && retire_step) begin
+        unretired  <= unretired_down;
+        entry_full <= full_down;
+      end
       unretired_none <= !append_step && (unretired == '0 || (unretired == (ENTRY_BITS + 1)'(1) && retire_step));
-      entry_full     <= unretired >= (ENTRY_BITS + 1)'(ENTRY_DEPTH - 3);
     end
 
 `ifdef VERILATOR
+  ready_registered: assert property (
+    @(posedge sram_clk) disable iff (sram_rst)
+      !$past(sram_rst) |-> header_open == (state[MOVE_HEADER] && !marker_seen && !$past(entry_full)) &&
+      mover_ready == (state[MOVE_DATA] || state[MOVE_OPERANDS] || header_open)
+  ) else $error("%m: registered header room or mover ready differs from its terms");
+
+  full_flag: assert property (
+    @(posedge sram_clk) disable iff (sram_rst) entry_full == (unretired >= FULL_COUNT)
+  ) else $error("%m: full flag differs from the unretired count");
+
   header_copy: assert property (
     @(posedge sram_clk) disable iff (sram_rst) header_take |-> fifo_top == fifo_data[35:21]
   ) else $error("%m: registered header copy differs from the FIFO head");
@@ -322,7 +376,8 @@ module write_queue
 
   entry_list_bounds: assert property (
     @(posedge sram_clk) disable iff (sram_rst)
-      entry_count <= (ENTRY_BITS + 1)'(ENTRY_DEPTH) && !(head_pop && !head_valid) &&
+      head_valid == (entry_write != entry_read) &&
+      (ENTRY_BITS + 1)'(entry_write - entry_read) <= (ENTRY_BITS + 1)'(ENTRY_DEPTH) && !(head_pop && !head_valid) &&
       unretired <= (ENTRY_BITS + 1)'(ENTRY_DEPTH) && !(retire_step && unretired == '0)
   ) else $error("%m: entry list overflow or underflow");
 `endif
