@@ -81,6 +81,7 @@ module zbt_controller
   sleep_state_t sleep_state;
   logic [4:0]   sleep_count;
   logic         serving;
+  logic         serving_next;
   logic         pipeline_busy;
 
   // --------------------------------------------------------------------------
@@ -150,6 +151,7 @@ module zbt_controller
   logic [QUEUE_BITS-1:0] plan_forward_address;
   logic [1:0]            write_run;
   logic                  write_run_full;
+  logic                  write_open;
   logic                  issue;
   logic                  pair_opening;
   logic                  free;
@@ -162,8 +164,10 @@ module zbt_controller
   logic                  slot_last;
   logic                  slot_empty;
 
-  // The modes are one-hot flops, which keeps the decision shallow
-  assign issue        = mode[MODE_WRITE] && write_available;
+  // The modes are one-hot flops, which keeps the decision shallow.
+  // write_open is the write mode while serving, held in a flop of its own,
+  // so the issue and the entry list pop are one gate from flops.
+  assign issue        = write_open && (active || next_valid);
   assign pair_opening = issue && !active && next_pair;
   assign slot_read    = mode[MODE_READ_FIRST] || mode[MODE_READ_SECOND];
   assign free         = !mode[MODE_READ_FIRST] && !mode[MODE_FORWARD_FIRST] && !pair_opening;
@@ -198,11 +202,13 @@ module zbt_controller
     if (sram_rst) begin
       mode           <= 6'b1 << MODE_WRITE;
       mode_engine    <= 1'b0;
+      write_open     <= 1'b1;
       write_run      <= '0;
       write_run_full <= 1'b0;
     end else begin
       mode        <= mode_next;
       mode_engine <= engine_next;
+      write_open  <= mode_next[MODE_WRITE] && serving_next;
       if (fetch_grant) begin
         write_run      <= '0;
         write_run_full <= 1'b0;
@@ -389,7 +395,7 @@ module zbt_controller
   logic        pin_count;
   logic        pin_last;
   logic        done_count;
-  logic        done_last;
+  logic        done_retire;
 
   function automatic logic [35:0] with_parity(logic [31:0] data);
     logic [35:0] word;
@@ -411,13 +417,15 @@ module zbt_controller
     pin_count     <= parity_count;
     pin_last      <= parity_last;
     done_count    <= pin_count;
-    done_last     <= pin_last;
+    done_retire   <= pin_count && pin_last;
   end
 
   // A word counts as complete in the cycle after the I/O register shows it,
   // once the SRAM clock edge in the middle of that cycle has sampled it.
+  // The last word of an entry has its own flop, so the retire step needs
+  // no gate but the reset before it leaves for the write queue.
   assign credit_step = done_count && !sram_rst;
-  assign retire_step = done_count && done_last && !sram_rst;
+  assign retire_step = done_retire && !sram_rst;
 
   // --------------------------------------------------------------------------
   // Read data
@@ -489,7 +497,17 @@ module zbt_controller
   // Sleep after a drain
   // --------------------------------------------------------------------------
   // serving is a flop of its own, high exactly in SLEEP_SERVE, and it is
-  // loaded in every cycle
+  // loaded in every cycle from the next state, which write_open also takes
+  always_comb begin
+    serving_next = sleep_state == SLEEP_SERVE;
+    case (sleep_state)
+      SLEEP_SERVE:   if (sleep_request && retire_idle) serving_next = 1'b0;
+      SLEEP_PARKING: if (!sleep_request) serving_next = 1'b1;
+      SLEEP_WAKING:  if (sleep_count == 5'(WAKE_CYCLES - 1)) serving_next = 1'b1;
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
       sleep_state <= SLEEP_SERVE;
@@ -497,20 +515,18 @@ module zbt_controller
       sram_sleep  <= 1'b0;
       serving     <= 1'b1;
     end else begin
-      serving <= sleep_state == SLEEP_SERVE;
+      serving <= serving_next;
       case (sleep_state)
         SLEEP_SERVE:
           if (sleep_request && retire_idle) begin
             sleep_state <= SLEEP_PARKING;
             sleep_count <= '0;
-            serving     <= 1'b0;
           end
 
         // CE is already high, two more cycles pass before ZZ rises
         SLEEP_PARKING:
           if (!sleep_request) begin
             sleep_state <= SLEEP_SERVE;
-            serving     <= 1'b1;
           end else if (sleep_count == 5'd1) begin
             sleep_state <= SLEEP_PARKED;
             sram_sleep  <= 1'b1;
@@ -528,7 +544,6 @@ module zbt_controller
         SLEEP_WAKING:
           if (sleep_count == 5'(WAKE_CYCLES - 1)) begin
             sleep_state <= SLEEP_SERVE;
-            serving     <= 1'b1;
           end else begin
             sleep_count <= sleep_count + 1'b1;
           end
@@ -551,6 +566,10 @@ module zbt_controller
     @(posedge sram_clk) disable iff (sram_rst)
       mode[MODE_READ_FIRST] |=> mode[MODE_READ_SECOND] && mode_engine == $past(mode_engine)
   ) else $error("%m: the two reads of a pair were split");
+
+  write_open_flop: assert property (
+    @(posedge sram_clk) disable iff (sram_rst) write_open == (mode[MODE_WRITE] && serving)
+  ) else $error("%m: write_open differs from the write mode while serving");
 
   atomic_whole: assert property (
     @(posedge sram_clk) disable iff (sram_rst) issue && !active && next_pair |=> issue

@@ -757,10 +757,16 @@ module sram_channel_tb;
   endtask
 
   // READ fetches will take retirement cycles away from the queue. The
-  // testbench stands in for them by holding retirement.
+  // testbench stands in for them by holding retirement. The controller keeps
+  // the write mode while serving in a flop of its own, which is held too.
   task automatic hold_retirement(logic hold);
-    if (hold) force dut.zbt.serving = 1'b0;
-    else release dut.zbt.serving;
+    if (hold) begin
+      force dut.zbt.serving    = 1'b0;
+      force dut.zbt.write_open = 1'b0;
+    end else begin
+      release dut.zbt.serving;
+      release dut.zbt.write_open;
+    end
   endtask
 
   task automatic power_fail_full();
