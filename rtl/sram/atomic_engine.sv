@@ -76,7 +76,11 @@ module atomic_engine
   logic [63:0]          original;
   logic [PAIR_BITS-1:0] pair;
 
-  assign busy = state != ENGINE_IDLE || result_push;
+  // busy is high while the state is not idle or the result is pushed. It
+  // is a flop, because the lane clear waits for it. The state leaves idle
+  // only with a start and returns to it only at the push or an abort.
+  always_ff @(posedge sram_clk)
+    busy <= !(sram_rst || abort) && (state != ENGINE_IDLE || begin_valid);
 
   // --------------------------------------------------------------------------
   // Search, youngest entry first
@@ -98,10 +102,14 @@ module atomic_engine
   logic [PAIR_BITS-1:0]   record_first_pair;
   logic                   record_first_odd;
   logic                   compare_valid;
-  logic                   first_not_after;
-  logic                   last_not_before;
-  logic                   first_at;
-  logic                   last_at;
+  logic [PAIR_BITS:0]     first_less_pair;
+  logic [PAIR_BITS:0]     pair_less_first;
+  logic [PAIR_BITS:0]     last_less_pair;
+  logic [PAIR_BITS:0]     pair_less_last;
+  logic                   first_before;
+  logic                   first_after;
+  logic                   last_before;
+  logic                   last_after;
   logic                   compare_first_whole;
   logic                   compare_last_whole;
   logic                   compare_overlap;
@@ -117,12 +125,18 @@ module atomic_engine
   assign {record_start, record_last_whole, record_first_whole, record_last_pair, record_first_pair,
           record_first_odd} = record;
 
-  // The magnitude compares are registered before they are combined
+  // The magnitude compares are registered before they are combined. Each
+  // is the borrow of a subtraction of its own, a plain carry chain, because
+  // a compare that also tests equality ends in a wide AND.
   assign search_slot     = entry_tail - 1'b1 - walk_depth;
   assign walk_done       = walk_left == '0 && !record_valid && !compare_valid;
-  assign compare_overlap = first_not_after && last_not_before;
-  assign compare_cover   = compare_overlap && (!first_at || compare_first_whole) &&
-                           (!last_at || compare_last_whole);
+  assign first_less_pair = {1'b0, record_first_pair} - {1'b0, pair};
+  assign pair_less_first = {1'b0, pair} - {1'b0, record_first_pair};
+  assign last_less_pair  = {1'b0, record_last_pair} - {1'b0, pair};
+  assign pair_less_last  = {1'b0, pair} - {1'b0, record_last_pair};
+  assign compare_overlap = !first_after && !last_before;
+  assign compare_cover   = compare_overlap && (first_before || compare_first_whole) &&
+                           (last_after || compare_last_whole);
 
   always_ff @(posedge sram_clk)
     if (sram_rst || abort) begin
@@ -146,10 +160,10 @@ module atomic_engine
       record_depth <= walk_depth;
 
       compare_valid       <= record_valid && !found;
-      first_not_after     <= record_first_pair <= pair;
-      last_not_before     <= record_last_pair >= pair;
-      first_at            <= record_first_pair == pair;
-      last_at             <= record_last_pair == pair;
+      first_before        <= first_less_pair[PAIR_BITS];
+      first_after         <= pair_less_first[PAIR_BITS];
+      last_before         <= last_less_pair[PAIR_BITS];
+      last_after          <= pair_less_last[PAIR_BITS];
       compare_first_whole <= record_first_whole;
       compare_last_whole  <= record_last_whole;
       compare_depth       <= record_depth;
@@ -171,7 +185,7 @@ module atomic_engine
   // overlapping entry has retired, then the SRAM is read, so the read never
   // meets a queued write to the pair.
   logic [1:0] compute_step;
-  logic [1:0] words_sent;
+  logic       word_second;
   logic       overlap_retired;
 
   // The count compare is registered, a cycle late, which only delays the
@@ -206,7 +220,7 @@ module atomic_engine
         if (compute_step == 2'd1) state_next = ENGINE_WRITE;
 
       ENGINE_WRITE:
-        if (word_take && words_sent == 2'd1) state_next = ENGINE_IDLE;
+        if (word_take && word_second) state_next = ENGINE_IDLE;
 
       default:
         state_next = ENGINE_IDLE;
@@ -273,6 +287,7 @@ module atomic_engine
   logic [31:0] high_word;
   logic [31:0] low_word;
   logic        success;
+  logic [35:0] first_word;
   logic [35:0] second_word;
 
   assign {swap_add, compare} = operands;
@@ -297,26 +312,32 @@ module atomic_engine
   // --------------------------------------------------------------------------
   // Entry words
   // --------------------------------------------------------------------------
-  // A failed compare sends the empty entry, two words with no byte enabled
+  // A failed compare sends the empty entry, two words with no byte enabled.
+  // Both words are loaded together and word_second selects between them,
+  // so the take reaches no data enable. word_second falls with the second
+  // take and is low again for the next atomic.
   always_ff @(posedge sram_clk)
     if (sram_rst || abort) begin
-      word_valid <= 1'b0;
-      words_sent <= '0;
-    end else if (state == ENGINE_COMPUTE && compute_step == 2'd1) begin
-      word_valid  <= 1'b1;
-      words_sent  <= '0;
-      word        <= {{4{success}}, high_word};
-      second_word <= {{4{success}}, low_word};
-    end else if (word_take) begin
-      word_valid <= words_sent == 2'd0;
-      words_sent <= words_sent + 1'b1;
-      word       <= second_word;
+      word_valid  <= 1'b0;
+      word_second <= 1'b0;
+    end else begin
+      if (state == ENGINE_COMPUTE && compute_step == 2'd1) word_valid <= 1'b1;
+      else if (word_take && word_second)                    word_valid <= 1'b0;
+      if (word_take) word_second <= !word_second;
     end
+
+  always_ff @(posedge sram_clk)
+    if (state == ENGINE_COMPUTE && compute_step == 2'd1) begin
+      first_word  <= {{4{success}}, high_word};
+      second_word <= {{4{success}}, low_word};
+    end
+
+  assign word = word_second ? second_word : first_word;
 
   // The entry is appended in the cycle after its second word is taken
   always_ff @(posedge sram_clk)
     if (sram_rst) result_push <= 1'b0;
-    else          result_push <= state == ENGINE_WRITE && word_take && words_sent == 2'd1 && !abort;
+    else          result_push <= state == ENGINE_WRITE && word_take && word_second && !abort;
 
   assign result = original;
 
@@ -324,20 +345,48 @@ module atomic_engine
   // Credits
   // --------------------------------------------------------------------------
   // Retirement returns two credits of each atomic, the engine the rest, one
-  // in each cycle in which retirement returns none.
-  logic [CREDIT_BITS-1:0] owed;
+  // in each cycle in which retirement returns none. The three sums are
+  // kept apart and formed from the count alone, and owed_any is a flop, so
+  // the retirement step only selects among them.
+  logic [CREDIT_BITS-1:0]            owed;
+  logic                              owed_any;
+  logic                              owed_return;
+  (* keep *) logic [CREDIT_BITS-1:0] owed_add;
+  (* keep *) logic [CREDIT_BITS-1:0] owed_add_return;
+  (* keep *) logic [CREDIT_BITS-1:0] owed_less;
 
-  assign credit_step = retire_credit || owed != '0;
+  assign owed_add        = owed + CREDIT_BITS'(ATOMIC_CREDITS - 2);
+  assign owed_add_return = owed + CREDIT_BITS'(ATOMIC_CREDITS - 3);
+  assign owed_less       = owed - 1'b1;
+  assign owed_return     = !retire_credit && owed_any;
+  assign credit_step     = retire_credit || owed_any;
 
   always_ff @(posedge sram_clk)
-    if (sram_rst || clear_credits) owed <= '0;
-    else owed <= owed + (result_push ? CREDIT_BITS'(ATOMIC_CREDITS - 2) : '0) -
-                 CREDIT_BITS'(!retire_credit && owed != '0);
+    if (sram_rst || clear_credits) begin
+      owed     <= '0;
+      owed_any <= 1'b0;
+    end else begin
+      case ({result_push, owed_return})
+        2'b01:   owed <= owed_less;
+        2'b10:   owed <= owed_add;
+        2'b11:   owed <= owed_add_return;
+        default: owed <= owed;
+      endcase
+      owed_any <= result_push || owed[CREDIT_BITS-1:1] != '0 || (owed[0] && retire_credit);
+    end
 
 `ifdef VERILATOR
   operands_in_order: assert property (
     @(posedge sram_clk) disable iff (sram_rst) operand_valid |-> operand_count < 3'd4
   ) else $error("%m: more than four operand words");
+
+  busy_flop: assert property (
+    @(posedge sram_clk) disable iff (sram_rst) !$past(sram_rst) |-> busy == (state != ENGINE_IDLE || result_push)
+  ) else $error("%m: busy differs from the state and the push");
+
+  owed_flag: assert property (
+    @(posedge sram_clk) disable iff (sram_rst) owed_any == (owed != '0)
+  ) else $error("%m: owed_any differs from the owed count");
 
   data_expected: assert property (
     @(posedge sram_clk) disable iff (sram_rst) data_valid |-> state == ENGINE_DATA
