@@ -81,7 +81,7 @@ module zbt_controller
   sleep_state_t sleep_state;
   logic [4:0]   sleep_count;
   logic         serving;
-  logic         serving_next;
+  (* keep *) logic serving_next;
   logic         pipeline_busy;
 
   // --------------------------------------------------------------------------
@@ -152,11 +152,13 @@ module zbt_controller
   logic [1:0]            write_run;
   logic                  write_run_full;
   logic                  write_open;
-  logic                  issue;
-  logic                  pair_opening;
+  logic                  forward_slot;
+  (* keep *) logic       issue;
+  (* keep *) logic       pair_opening;
+  (* keep *) logic       plan_open;
+  (* keep *) logic       want_engine;
+  (* keep *) logic       want_fetch;
   logic                  free;
-  logic                  want_engine;
-  logic                  want_fetch;
   logic                  want_read;
   slot_t                 slot;
   logic                  slot_read;
@@ -166,9 +168,12 @@ module zbt_controller
 
   // The modes are one-hot flops, which keeps the decision shallow.
   // write_open is the write mode while serving, held in a flop of its own,
-  // so the issue and the entry list pop are one gate from flops.
+  // so the issue and the entry list pop are one gate from flops. The terms
+  // of the decision are each formed from flops and kept as nets of their
+  // own, so the next mode is one or two gates behind them.
   assign issue        = write_open && (active || next_valid);
-  assign pair_opening = issue && !active && next_pair;
+  assign pair_opening = write_open && next_valid && !active && next_pair;
+  assign plan_open    = !mode[MODE_READ_FIRST] && !mode[MODE_FORWARD_FIRST] && !engine_forward_request;
   assign slot_read    = mode[MODE_READ_FIRST] || mode[MODE_READ_SECOND];
   assign free         = !mode[MODE_READ_FIRST] && !mode[MODE_FORWARD_FIRST] && !pair_opening;
 
@@ -181,13 +186,13 @@ module zbt_controller
     mode_next[MODE_READ_SECOND]    = mode[MODE_READ_FIRST];
     mode_next[MODE_FORWARD_SECOND] = mode[MODE_FORWARD_FIRST];
     mode_next[MODE_FORWARD_FIRST]  = free && engine_forward_request;
-    mode_next[MODE_READ_FIRST]     = free && !engine_forward_request && want_read && !issue;
-    mode_next[MODE_TURN]           = free && !engine_forward_request &&
+    mode_next[MODE_READ_FIRST]     = plan_open && !pair_opening && want_read && !issue;
+    mode_next[MODE_TURN]           = plan_open && !pair_opening &&
                                      ((want_read && issue) || (!want_read && mode[MODE_READ_SECOND]));
     mode_next[MODE_WRITE]          = pair_opening ||
-                                     (free && !engine_forward_request && !want_read && !mode[MODE_READ_SECOND]);
+                                     (plan_open && !want_read && !mode[MODE_READ_SECOND]);
     engine_next                    = (mode[MODE_READ_FIRST] && mode_engine) ||
-                                     (free && !engine_forward_request && want_engine);
+                                     (plan_open && !pair_opening && want_engine);
   end
 
   // The grants are decoded from the mode flops in the first cycle of the
@@ -203,12 +208,14 @@ module zbt_controller
       mode           <= 6'b1 << MODE_WRITE;
       mode_engine    <= 1'b0;
       write_open     <= 1'b1;
+      forward_slot   <= 1'b0;
       write_run      <= '0;
       write_run_full <= 1'b0;
     end else begin
       mode        <= mode_next;
       mode_engine <= engine_next;
-      write_open  <= mode_next[MODE_WRITE] && serving_next;
+      write_open   <= mode_next[MODE_WRITE] && serving_next;
+      forward_slot <= mode_next[MODE_FORWARD_FIRST] || mode_next[MODE_FORWARD_SECOND];
       if (fetch_grant) begin
         write_run      <= '0;
         write_run_full <= 1'b0;
@@ -238,7 +245,7 @@ module zbt_controller
     if (issue)                                                  slot = SLOT_WRITE;
     else if (slot_read && mode_engine)                          slot = SLOT_ENGINE_READ;
     else if (slot_read)                                         slot = SLOT_FETCH;
-    else if (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND]) slot = SLOT_FORWARD;
+    else if (forward_slot)                                      slot = SLOT_FORWARD;
   end
 
   assign slot_empty = active ? active_empty : next_empty;
@@ -256,9 +263,9 @@ module zbt_controller
   end
 
   // The queue read port serves the retirement, except in the engine's two
-  // forwarding slots
-  assign read_address = (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND]) ? plan_forward_address
-                                                                               : queue_position;
+  // forwarding slots. forward_slot is the OR of their modes in a flop of
+  // its own, so the EBR address is one gate from flops.
+  assign read_address = forward_slot ? plan_forward_address : queue_position;
 
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
@@ -323,7 +330,7 @@ module zbt_controller
     end else begin
       fetch_kind      <= slot;
       fetch_empty     <= slot_empty;
-      fetch_forward   <= mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND];
+      fetch_forward   <= forward_slot;
       fetch_last_word <= slot_last;
       fetch_cancel    <= cancel_grant;
       fetch_addr      <= slot_addr;
@@ -568,8 +575,10 @@ module zbt_controller
   ) else $error("%m: the two reads of a pair were split");
 
   write_open_flop: assert property (
-    @(posedge sram_clk) disable iff (sram_rst) write_open == (mode[MODE_WRITE] && serving)
-  ) else $error("%m: write_open differs from the write mode while serving");
+    @(posedge sram_clk) disable iff (sram_rst)
+      write_open == (mode[MODE_WRITE] && serving) &&
+      forward_slot == (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND])
+  ) else $error("%m: write_open or forward_slot differs from the modes");
 
   atomic_whole: assert property (
     @(posedge sram_clk) disable iff (sram_rst) issue && !active && next_pair |=> issue
