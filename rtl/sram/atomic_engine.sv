@@ -91,6 +91,8 @@ module atomic_engine
   // search is still read correctly because its queue words are not
   // overwritten either.
   logic [ENTRY_BITS:0]    walk_left;
+  logic                   walk_any;
+  logic                   walking;
   logic [ENTRY_BITS-1:0]  walk_depth;
   logic                   record_valid;
   logic [ENTRY_BITS-1:0]  record_depth;
@@ -129,7 +131,7 @@ module atomic_engine
   // is the borrow of a subtraction of its own, a plain carry chain, because
   // a compare that also tests equality ends in a wide AND.
   assign search_slot     = entry_tail - 1'b1 - walk_depth;
-  assign walk_done       = walk_left == '0 && !record_valid && !compare_valid;
+  assign walk_done       = !walk_any && !record_valid && !compare_valid;
   assign first_less_pair = {1'b0, record_first_pair} - {1'b0, pair};
   assign pair_less_first = {1'b0, pair} - {1'b0, record_first_pair};
   assign last_less_pair  = {1'b0, record_last_pair} - {1'b0, pair};
@@ -138,38 +140,32 @@ module atomic_engine
   assign compare_cover   = compare_overlap && (first_before || compare_first_whole) &&
                            (last_after || compare_last_whole);
 
+  // walk_any is high while entries are left to read. Once an entry is found
+  // or the walk ends the engine leaves the search, and an abort clears the
+  // walk, so a walk with nothing found runs only in the search state.
+  assign walking = walk_any && !found;
+
   always_ff @(posedge sram_clk)
     if (sram_rst || abort) begin
       record_valid  <= 1'b0;
       compare_valid <= 1'b0;
       found         <= 1'b0;
       walk_left     <= '0;
+      walk_any      <= 1'b0;
     end else if (begin_valid) begin
       walk_left     <= unretired;
-      walk_depth    <= '0;
+      walk_any      <= !unretired_none;
       found         <= 1'b0;
       record_valid  <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
-      record_valid <= state == ENGINE_SEARCH && walk_left != '0 && !found;
-      if (state == ENGINE_SEARCH && walk_left != '0 && !found) begin
-        walk_left  <= walk_left - 1'b1;
-        walk_depth <= walk_depth + 1'b1;
+      record_valid <= walking;
+      if (walking) begin
+        walk_left <= walk_left - 1'b1;
+        walk_any  <= walk_left[ENTRY_BITS:1] != '0;
       end
-      record       <= search_record;
-      record_depth <= walk_depth;
 
-      compare_valid       <= record_valid && !found;
-      first_before        <= first_less_pair[PAIR_BITS];
-      first_after         <= pair_less_first[PAIR_BITS];
-      last_before         <= last_less_pair[PAIR_BITS];
-      last_after          <= pair_less_last[PAIR_BITS];
-      compare_first_whole <= record_first_whole;
-      compare_last_whole  <= record_last_whole;
-      compare_depth       <= record_depth;
-      compare_start   <= record_start;
-      compare_offset  <= QUEUE_BITS'({pair, 1'b0} - {record_first_pair, record_first_odd});
-
+      compare_valid <= record_valid && !found;
       if (compare_valid && compare_overlap && !found) begin
         found           <= 1'b1;
         found_cover     <= compare_cover;
@@ -177,6 +173,27 @@ module atomic_engine
         forward_address <= compare_start + compare_offset;
       end
     end
+
+  // The walk position and the compare stages load without a reset or an
+  // enable of their own, because record_valid and compare_valid tell when
+  // they hold an entry
+  always_ff @(posedge sram_clk) begin
+    if (begin_valid)  walk_depth <= '0;
+    else if (walking) walk_depth <= walk_depth + 1'b1;
+
+    record       <= search_record;
+    record_depth <= walk_depth;
+
+    first_before        <= first_less_pair[PAIR_BITS];
+    first_after         <= pair_less_first[PAIR_BITS];
+    last_before         <= last_less_pair[PAIR_BITS];
+    last_after          <= pair_less_last[PAIR_BITS];
+    compare_first_whole <= record_first_whole;
+    compare_last_whole  <= record_last_whole;
+    compare_depth       <= record_depth;
+    compare_start       <= record_start;
+    compare_offset      <= QUEUE_BITS'({pair, 1'b0} - {record_first_pair, record_first_odd});
+  end
 
   // --------------------------------------------------------------------------
   // Sequence of one atomic
@@ -379,6 +396,11 @@ module atomic_engine
   operands_in_order: assert property (
     @(posedge sram_clk) disable iff (sram_rst) operand_valid |-> operand_count < 3'd4
   ) else $error("%m: more than four operand words");
+
+  walk_in_search: assert property (
+    @(posedge sram_clk) disable iff (sram_rst)
+      walk_any == (walk_left != '0) && (begin_valid || !walking || state == ENGINE_SEARCH)
+  ) else $error("%m: entry walk outside the search or walk_any wrong");
 
   busy_flop: assert property (
     @(posedge sram_clk) disable iff (sram_rst) !$past(sram_rst) |-> busy == (state != ENGINE_IDLE || result_push)
