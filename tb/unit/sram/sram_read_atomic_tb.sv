@@ -486,10 +486,13 @@ module sram_read_atomic_tb;
     return difference != 0 && !difference[23];
   endfunction
 
-  // Retirement cycles, each returning one credit, from the controller
-  longint retire_cycles = 0;
+  // Retirement cycles, each returning one credit, from the controller, and
+  // those in which the engine owes its last credit, which it keeps then
+  longint retire_cycles     = 0;
+  longint last_owed_retires = 0;
 
   always @(posedge sram_clk) if (!sram_rst && dut.retire_credit) retire_cycles++;
+  always @(posedge sram_clk) if (!sram_rst && dut.retire_credit && dut.engine.owed == 1) last_owed_retires++;
 
   always @(posedge sram_clk) begin
     if (!sram_exempt) begin
@@ -1155,6 +1158,16 @@ module sram_read_atomic_tb;
     end
     wait_until_quiet(2000, "random atomics");
     result_ready_percent = 100;
+
+    // short writes retire while the engine returns its credits, so its last
+    // owed credit meets a cycle in which retirement returns one
+    for (int round = 0; round < 20; round++) begin
+      add_atomic(pair + 24, ATOMIC_FADD, 64'd1, 64'd0);
+      for (int i = 0; i < 40; i++) add_write(4 * (pair + 32) + 4 * $urandom_range(0, 63), $urandom_range(1, 4));
+      wait_until_quiet(200, "credits beside retirement");
+    end
+    $display("atomic ops: %0d retirement cycles with the engine's last credit owed", last_owed_retires);
+    check(last_owed_retires > 0, "atomic ops: the last owed credit never met a retirement credit");
     check_idle("atomic ops");
   endtask
 
