@@ -157,6 +157,14 @@ A write never follows a write with an idle cycle, and a write after a READ
 fetch costs one idle cycle for the bus turnaround (beadwork-rnic Interface
 Timing Budgets, section 3.4).
 
+The write queue, the ZBT controller and the atomic engine take their
+decisions from flops loaded a cycle ahead, which adds no cycle to a write,
+a fetch or an atomic (beadwork-rnic SRAM Channel, section 10). With writes
+and fetches both waiting, ``make sram-atomic-test`` gave writes 30,708 and
+reads 15,358 of 61,419 SRAM cycles, with 15,353 turn cycles, the same as on
+release 1.0. Writes keep half of the cycles and READ data gets a quarter,
+150 MB/s, as the table assumes.
+
 4 Power-Fail Drain
 ==================
 
@@ -189,6 +197,12 @@ supervisor holding its input low for at least 10 µs (assumed), on the rule
 that every SRAM cycle of a write uses one credit with no idle cycle between
 write entries, and on an atomic's 32 credits covering its whole channel
 time (section 4.3).
+
+No step above gained a cycle from the registered decisions of the SRAM
+channel. With 2,048 credited words at the latch, ``sram_power_fail_full``
+of ``make sram-test`` measured the last write 13.693 µs after the latch and
+ZZ high at 13.733 µs, and the worst atomic of ``make sram-atomic-test``
+took 30 of its 32 credited cycles, the same figures as on release 1.0.
 
 4.2 Payload copy in flight
 --------------------------
@@ -292,3 +306,8 @@ sit in distributed RAM, so the block needs none of its four estimated EBRs.
 Two lanes and the management block add up to 47,756 cells, against the
 48,260 of the whole design placed on the device in run F of the run record
 Complete Design, Place and Route of Runs D, E and F.
+
+After release 1.0 the SRAM channel was changed to take its ``sram_clk``
+decisions from flops loaded a cycle ahead (beadwork-rnic SRAM Channel,
+section 10), which raised its figure from 3,040 to 3,106 cells with the
+same 6 EBRs (``make sram-ooc``, seed 1).

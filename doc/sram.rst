@@ -333,7 +333,11 @@ never dispatched do not return, and the lane clear restores them.
 an entry once the entry list has room. The read side of the command FIFO
 keeps its valid flag and a copy of bits 35:21 of the head word in flops, so
 the mover decodes a header from flops, and its valid trails the write
-pointer by one SRAM cycle more than the synchronizer alone. Each data word passes a write stage
+pointer by one SRAM cycle more than the synchronizer alone. The mover holds
+its readiness for a word and the room for a header (header state, no drain
+marker seen, room in the entry list) in flops that are loaded with the
+values they take in the next cycle, so the FIFO pop is one gate from flops
+and no cycle is added. Each data word passes a write stage
 and is written into the queue memory one cycle after it leaves the FIFO,
 which keeps the FIFO compare away from the EBR inputs. The append probes
 show every word in the cycle it is written. In the cycle the last data word
@@ -395,7 +399,9 @@ the entry, whether the first word is odd, whether the entry writes its
 first pair and its last pair whole, and the queue position of its first
 word. A slot is freed when its entry retires, not when it is issued, so
 every unretired entry can be searched, and the full flag counts unretired
-entries.
+entries. The valid flag of the head and the full flag are flops that step
+with the pointers and the unretired count, and an assertion checks each
+against the count it stands for.
 
 5.4 Atomic engine
 -----------------
@@ -497,7 +503,10 @@ than its own 32 cycles.
 
 ``zbt_controller`` issues one data word per SRAM cycle while the slot plan
 gives the cycle to retirement (section 6.4). The oldest entry of the list
-waits in a set of next registers, so the issue decision reads only flops. After the last word of an entry the controller continues with the
+waits in a set of next registers, so the issue decision reads only flops.
+The write mode while serving is kept in a flop of its own, loaded with the
+next mode and the next sleep state, so the issue and the pop of the entry
+list are each one gate from flops. After the last word of an entry the controller continues with the
 first word of the next entry in the next cycle, so writes follow each other
 with no idle cycle once an entry is waiting. An entry appended to an empty
 list is issued two cycles after its append. Each issued word is read from
@@ -802,7 +811,9 @@ its turn cycle.
 With 2,048 words queued at the latch the last word reached the SRAM
 13.693 µs after the latch and ZZ rose at 13.733 µs, so the drain ended
 14.73 µs after the input fell when the full 1.0 µs is counted for the
-filter, 5.27 µs inside the bound (section 11).
+filter, 5.27 µs inside the bound (section 11). The registered decisions of
+section 10 add no cycle to the channel, and the drain figures of every
+case were the same with them as on release 1.0.
 
 9 Resets and Lane Reset Handshake
 =================================
@@ -893,20 +904,22 @@ The channel and the lane controller were synthesized together
 (``synth_ecp5``) and placed and routed out of context with ``clk`` at
 120 MHz and ``sram_clk`` at 200 MHz, a third above their rates, on seeds 1
 to 3 (``make -j3 sram-ooc``). Every port of the harness is left unplaced.
-The results are listed below beside those of the channel before the READ
-fetches and the atomic engine were added.
+The results are listed below for the channel before the READ fetches and
+the atomic engine were added, for release 1.0 and for this version, whose
+``sram_clk`` decisions are taken from flops loaded a cycle ahead.
 
-============================== ========================== ==========================
-Figure                         Writes only                With fetches and atomics
-============================== ========================== ==========================
-LUT4 / CCU2C                   817 / 138                  1,750 / 277
-TRELLIS_DPR16X4                26                         97
-TRELLIS_FF                     1,053                      2,177
-DP16KD                         4                          6
-TRELLIS_COMB placed            1,339                      3,072
-``sram_clk`` Fmax, seeds 1-3   213.0, 203.7, 207.3 MHz    188.7, 207.9, 204.4 MHz
-``clk`` Fmax, seeds 1-3        183.0, 182.8, 173.3 MHz    153.7, 163.1, 156.5 MHz
-============================== ========================== ==========================
+============================== ======================= ======================= =======================
+Figure                         Writes only             Release 1.0             Registered decisions
+============================== ======================= ======================= =======================
+LUT4 / CCU2C                   817 / 138               1,718 / 277             1,712 / 309
+PFUMX / L6MUX21                not recorded            141 / 17                187 / 16
+TRELLIS_DPR16X4                26                      97                      97
+TRELLIS_FF                     1,053                   2,213                   2,219
+DP16KD                         4                       6                       6
+TRELLIS_COMB placed            1,339                   3,040                   3,106
+``sram_clk`` Fmax, seeds 1-3   213.0, 203.7, 207.3 MHz 193.8, 207.6, 194.1 MHz 230.3, 208.1, 218.0 MHz
+``clk`` Fmax, seeds 1-3        183.0, 182.8, 173.3 MHz 153.6, 162.7, 133.6 MHz 140.2, 160.3, 130.4 MHz
+============================== ======================= ======================= =======================
 
 The distributed RAM holds the command FIFO and its header copy, the two
 copies of the entry list, the fetch FIFO and the result FIFO. The two new
@@ -914,11 +927,50 @@ EBRs hold the read return FIFO. The channel exceeds the estimate of 1,800
 LUTs and 6 EBRs for the SRAM controller, and the atomic engine, which the
 estimate counts with the result cache, takes a share of the excess.
 
-``clk`` meets its target on all three seeds, and ``sram_clk`` on seeds 2 and
-3. On seed 1 ``sram_clk`` misses by 0.3 ns. Its longest path runs from the
-command FIFO's valid flop through the mover's ready decision and the pop
-into the register copy of the head word, with 4.2 ns of its 5.3 ns in
-routing between three distant slices.
+Release 1.0 missed 200 MHz for ``sram_clk`` on seeds 1 and 3. On all three
+seeds its longest path ran from the command FIFO's valid flop through the
+mover's ready decision and the pop into the register copy of the head word,
+four LUTs with about 4 ns of its 5.2 ns in routing between distant slices.
+On the device, the worst ``sram_clk`` paths of the four seeds of run F
+(run record Complete Design, Place and Route of Runs D, E and F) ran from
+the controller's next-register flags through the issue and the pop into
+the entry count, from the engine's owed count through its own decrement,
+and from the controller's done flag into the unretired count.
+
+Each of these decisions is now taken from flops loaded with the values
+their terms take in the next cycle, so no cycle is added, and the ports
+behave as before, cycle for cycle. An assertion checks every such flop
+against the terms it stands for. The changes are listed below.
+
+* The mover keeps its FIFO ready and its header room in flops, so the pop
+  is one gate from four flops, and its next state is a sum of event nets
+  that are each formed from a few flops.
+* The valid flag of the entry list's head and its full flag step with the
+  pointers and the unretired count. The successors of the count and of the
+  engine's owed credits are kept as nets of their own, because Yosys
+  otherwise merges the additions into one adder behind the step that
+  selects them.
+* The controller keeps its write mode while serving and its forwarding
+  slot in flops, the terms of the slot plan are kept nets formed from
+  flops, and the last word of an entry has a done flop of its own, so the
+  retire step is one gate.
+* The engine keeps a flop for a nonzero owed count and for its busy flag,
+  loads both entry words together and selects them with one bit, takes its
+  search compares as the borrows of separate subtractions, and loads its
+  record and compare registers without an enable.
+
+Fifteen out-of-context runs of intermediate versions were made on the
+way, with their worst seed between 179.0 and 219.8 MHz, and much of the
+spread between neighbouring versions comes from synthesis and placement. The remaining worst paths, 4.3
+to 4.8 ns, run from the command FIFO's read pointer through its distributed
+RAM into the write stage, from the controller's ``active`` flag through the
+slot plan into ``write_open``, and through the mover's word take into its
+counters, each with three to five LUTs and more than 3 ns of routing.
+Seeds 4 to 6, run by hand with the same options, gave 224.6, 219.0 and
+216.2 MHz. The ``clk`` side was not changed and moved with the placement,
+between 122.6 and 160.3 MHz on the six seeds. Its worst path runs from the
+synchronized link acknowledge through the channel open flag and the command
+FIFO push into the front end's enables.
 
 The first version with the fetches and the engine reached 157.5 to
 164.4 MHz. Its slot decision was combinational and fed the issue, the queue
@@ -998,15 +1050,20 @@ atomic engine idle. The assertions of the channel run in the first build,
 including those of the slot plan (pairs never split, an atomic's two write
 cycles adjacent, a turn cycle between a read and a write in either order),
 the return and result FIFOs (no push into a full FIFO), the atomic channel
-time of section 5.6 and the credits of an idle channel (section 4.3).
+time of section 5.6, the credits of an idle channel (section 4.3) and the
+flags that are loaded a cycle ahead (section 10), each against the terms
+it stands for.
 
 The READ fetches and the atomic engine are exercised by the separate cases
 of ``make sram-atomic-test``, which drive the fetch and atomic ports and
-model the board delays of the read budget.
+model the board delays of the read budget. Its ``atomic_ops`` case ends
+with twenty atomics, each followed by forty short writes, so that the
+engine owes its last credit in a cycle in which retirement returns one. It
+fails if that cycle never comes, because no other case reaches it.
 
-The cases are listed below. With the READ fetches and the atomic engine
-built, all of them passed in both builds, with 49,725 checks in each build,
-the same count as before. With the asynchronous reset of the ZBT
+The cases are listed below. All of them passed in both builds, with 49,723
+checks in each build, both on release 1.0 and with the registered
+decisions of section 10. With the asynchronous reset of the ZBT
 controller's pin controls two cases fail in both builds (section 12).
 
 ================================ ===================================================================
@@ -1068,13 +1125,32 @@ without the latch, ``sram_power_fail_reset`` failed 2,033 checks, each a
 release refused after the drain marker, and ``sram_stop_arrivals``, which
 has no power fail, still passed.
 
+Each flag that is loaded a cycle ahead (section 10) was broken once in a
+copy of the RTL, and the case below stopped at its assertion. The fault in
+``owed_any`` passed every case until ``atomic_ops`` gained its last
+segment. With that segment run zero times, ``atomic_ops`` failed its own
+check that the segment reached its point.
+
+=============================================== ================================ ====================
+Fault                                           Case                             Assertion
+=============================================== ================================ ====================
+``mover_ready`` without the header room         ``sram_back_to_back``            ``ready_registered``
+full flag stepped from the old count            ``sram_model_live_window``       ``full_flag``
+head valid flag that never falls                ``sram_back_to_back``            ``entry_list_bounds``
+``write_open`` loaded from ``serving``          ``sram_power_fail_traffic``      ``write_open_flop``
+``forward_slot`` without the second mode        ``atomic_forward``               ``write_open_flop``
+``owed_any`` without a retirement credit        ``atomic_ops``                   ``owed_flag``
+``busy`` without the start                      ``atomic_ops``                   ``busy_flop``
+``walk_any`` from the old count                 ``atomic_forward``               ``walk_in_search``
+=============================================== ================================ ====================
+
 12 Open Items
 =============
 
 The following items are not built or not checked.
 
-* ``sram_clk`` misses 200 MHz on seed 1 of the out-of-context run, at
-  188.7 MHz (section 10). Seeds 2 and 3 meet it.
+* The registered decisions of section 10 were placed and routed out of
+  context only. No full-device run was made with them.
 * No case of ``make sram-test`` issues a fetch or an atomic. The READ
   fetches, the cancel words, the atomic engine and the empty entry of a
   failed compare are exercised by ``make sram-atomic-test`` instead, which
