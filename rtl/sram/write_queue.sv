@@ -146,12 +146,12 @@ module write_queue
   assign room         = !(marker_seen && !clear_marker) && !entry_full;
 
   // An abort wins over every other event
-  assign leave                    = abort_move || data_end || atomic_end;
+  assign leave                     = abort_move || data_end || atomic_end;
   assign state_next[MOVE_HEADER]   = leave || (state[MOVE_HEADER] && !take_data && !take_atomic);
   assign state_next[MOVE_DATA]     = take_data || (state[MOVE_DATA] && !abort_move && !data_end);
   assign state_next[MOVE_OPERANDS] = take_atomic || (state[MOVE_OPERANDS] && !abort_move && !operands_end);
   assign state_next[MOVE_ATOMIC]   = !abort_move && (operands_end || (state[MOVE_ATOMIC] && !atomic_end));
-  assign header_open_next         = room && (leave || (state[MOVE_HEADER] && !header_take));
+  assign header_open_next          = room && (leave || (state[MOVE_HEADER] && !header_take));
 
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
