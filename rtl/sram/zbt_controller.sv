@@ -81,6 +81,7 @@ module zbt_controller
   sleep_state_t sleep_state;
   logic [4:0]   sleep_count;
   logic         serving;
+  (* keep *) logic serving_next;
   logic         pipeline_busy;
 
   // --------------------------------------------------------------------------
@@ -150,11 +151,14 @@ module zbt_controller
   logic [QUEUE_BITS-1:0] plan_forward_address;
   logic [1:0]            write_run;
   logic                  write_run_full;
-  logic                  issue;
-  logic                  pair_opening;
+  logic                  write_open;
+  logic                  forward_slot;
+  (* keep *) logic       issue;
+  (* keep *) logic       pair_opening;
+  (* keep *) logic       plan_open;
+  (* keep *) logic       want_engine;
+  (* keep *) logic       want_fetch;
   logic                  free;
-  logic                  want_engine;
-  logic                  want_fetch;
   logic                  want_read;
   slot_t                 slot;
   logic                  slot_read;
@@ -162,9 +166,14 @@ module zbt_controller
   logic                  slot_last;
   logic                  slot_empty;
 
-  // The modes are one-hot flops, which keeps the decision shallow
-  assign issue        = mode[MODE_WRITE] && write_available;
-  assign pair_opening = issue && !active && next_pair;
+  // The modes are one-hot flops, which keeps the decision shallow.
+  // write_open is the write mode while serving, held in a flop of its own,
+  // so the issue and the entry list pop are one gate from flops. The terms
+  // of the decision are each formed from flops and kept as nets of their
+  // own, so the next mode is one or two gates behind them.
+  assign issue        = write_open && (active || next_valid);
+  assign pair_opening = write_open && next_valid && !active && next_pair;
+  assign plan_open    = !mode[MODE_READ_FIRST] && !mode[MODE_FORWARD_FIRST] && !engine_forward_request;
   assign slot_read    = mode[MODE_READ_FIRST] || mode[MODE_READ_SECOND];
   assign free         = !mode[MODE_READ_FIRST] && !mode[MODE_FORWARD_FIRST] && !pair_opening;
 
@@ -177,13 +186,13 @@ module zbt_controller
     mode_next[MODE_READ_SECOND]    = mode[MODE_READ_FIRST];
     mode_next[MODE_FORWARD_SECOND] = mode[MODE_FORWARD_FIRST];
     mode_next[MODE_FORWARD_FIRST]  = free && engine_forward_request;
-    mode_next[MODE_READ_FIRST]     = free && !engine_forward_request && want_read && !issue;
-    mode_next[MODE_TURN]           = free && !engine_forward_request &&
+    mode_next[MODE_READ_FIRST]     = plan_open && !pair_opening && want_read && !issue;
+    mode_next[MODE_TURN]           = plan_open && !pair_opening &&
                                      ((want_read && issue) || (!want_read && mode[MODE_READ_SECOND]));
     mode_next[MODE_WRITE]          = pair_opening ||
-                                     (free && !engine_forward_request && !want_read && !mode[MODE_READ_SECOND]);
+                                     (plan_open && !want_read && !mode[MODE_READ_SECOND]);
     engine_next                    = (mode[MODE_READ_FIRST] && mode_engine) ||
-                                     (free && !engine_forward_request && want_engine);
+                                     (plan_open && !pair_opening && want_engine);
   end
 
   // The grants are decoded from the mode flops in the first cycle of the
@@ -198,11 +207,15 @@ module zbt_controller
     if (sram_rst) begin
       mode           <= 6'b1 << MODE_WRITE;
       mode_engine    <= 1'b0;
+      write_open     <= 1'b1;
+      forward_slot   <= 1'b0;
       write_run      <= '0;
       write_run_full <= 1'b0;
     end else begin
       mode        <= mode_next;
       mode_engine <= engine_next;
+      write_open   <= mode_next[MODE_WRITE] && serving_next;
+      forward_slot <= mode_next[MODE_FORWARD_FIRST] || mode_next[MODE_FORWARD_SECOND];
       if (fetch_grant) begin
         write_run      <= '0;
         write_run_full <= 1'b0;
@@ -232,7 +245,7 @@ module zbt_controller
     if (issue)                                                  slot = SLOT_WRITE;
     else if (slot_read && mode_engine)                          slot = SLOT_ENGINE_READ;
     else if (slot_read)                                         slot = SLOT_FETCH;
-    else if (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND]) slot = SLOT_FORWARD;
+    else if (forward_slot)                                      slot = SLOT_FORWARD;
   end
 
   assign slot_empty = active ? active_empty : next_empty;
@@ -250,9 +263,9 @@ module zbt_controller
   end
 
   // The queue read port serves the retirement, except in the engine's two
-  // forwarding slots
-  assign read_address = (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND]) ? plan_forward_address
-                                                                               : queue_position;
+  // forwarding slots. forward_slot is the OR of their modes in a flop of
+  // its own, so the EBR address is one gate from flops.
+  assign read_address = forward_slot ? plan_forward_address : queue_position;
 
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
@@ -317,7 +330,7 @@ module zbt_controller
     end else begin
       fetch_kind      <= slot;
       fetch_empty     <= slot_empty;
-      fetch_forward   <= mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND];
+      fetch_forward   <= forward_slot;
       fetch_last_word <= slot_last;
       fetch_cancel    <= cancel_grant;
       fetch_addr      <= slot_addr;
@@ -389,7 +402,7 @@ module zbt_controller
   logic        pin_count;
   logic        pin_last;
   logic        done_count;
-  logic        done_last;
+  logic        done_retire;
 
   function automatic logic [35:0] with_parity(logic [31:0] data);
     logic [35:0] word;
@@ -411,13 +424,15 @@ module zbt_controller
     pin_count     <= parity_count;
     pin_last      <= parity_last;
     done_count    <= pin_count;
-    done_last     <= pin_last;
+    done_retire   <= pin_count && pin_last;
   end
 
   // A word counts as complete in the cycle after the I/O register shows it,
   // once the SRAM clock edge in the middle of that cycle has sampled it.
+  // The last word of an entry has its own flop, so the retire step needs
+  // no gate but the reset before it leaves for the write queue.
   assign credit_step = done_count && !sram_rst;
-  assign retire_step = done_count && done_last && !sram_rst;
+  assign retire_step = done_retire && !sram_rst;
 
   // --------------------------------------------------------------------------
   // Read data
@@ -489,7 +504,17 @@ module zbt_controller
   // Sleep after a drain
   // --------------------------------------------------------------------------
   // serving is a flop of its own, high exactly in SLEEP_SERVE, and it is
-  // loaded in every cycle
+  // loaded in every cycle from the next state, which write_open also takes
+  always_comb begin
+    serving_next = sleep_state == SLEEP_SERVE;
+    case (sleep_state)
+      SLEEP_SERVE:   if (sleep_request && retire_idle) serving_next = 1'b0;
+      SLEEP_PARKING: if (!sleep_request) serving_next = 1'b1;
+      SLEEP_WAKING:  if (sleep_count == 5'(WAKE_CYCLES - 1)) serving_next = 1'b1;
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge sram_clk)
     if (sram_rst) begin
       sleep_state <= SLEEP_SERVE;
@@ -497,20 +522,18 @@ module zbt_controller
       sram_sleep  <= 1'b0;
       serving     <= 1'b1;
     end else begin
-      serving <= sleep_state == SLEEP_SERVE;
+      serving <= serving_next;
       case (sleep_state)
         SLEEP_SERVE:
           if (sleep_request && retire_idle) begin
             sleep_state <= SLEEP_PARKING;
             sleep_count <= '0;
-            serving     <= 1'b0;
           end
 
         // CE is already high, two more cycles pass before ZZ rises
         SLEEP_PARKING:
           if (!sleep_request) begin
             sleep_state <= SLEEP_SERVE;
-            serving     <= 1'b1;
           end else if (sleep_count == 5'd1) begin
             sleep_state <= SLEEP_PARKED;
             sram_sleep  <= 1'b1;
@@ -528,7 +551,6 @@ module zbt_controller
         SLEEP_WAKING:
           if (sleep_count == 5'(WAKE_CYCLES - 1)) begin
             sleep_state <= SLEEP_SERVE;
-            serving     <= 1'b1;
           end else begin
             sleep_count <= sleep_count + 1'b1;
           end
@@ -551,6 +573,12 @@ module zbt_controller
     @(posedge sram_clk) disable iff (sram_rst)
       mode[MODE_READ_FIRST] |=> mode[MODE_READ_SECOND] && mode_engine == $past(mode_engine)
   ) else $error("%m: the two reads of a pair were split");
+
+  write_open_flop: assert property (
+    @(posedge sram_clk) disable iff (sram_rst)
+      write_open == (mode[MODE_WRITE] && serving) &&
+      forward_slot == (mode[MODE_FORWARD_FIRST] || mode[MODE_FORWARD_SECOND])
+  ) else $error("%m: write_open or forward_slot differs from the modes");
 
   atomic_whole: assert property (
     @(posedge sram_clk) disable iff (sram_rst) issue && !active && next_pair |=> issue
