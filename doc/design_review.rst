@@ -192,14 +192,14 @@ DR-25 PLL A loses lock while a READ response frame   high     The egress builder
       every later READ response carries bytes of                                                       READ payload, abandon seen on the probe,
       another packet.                                                                                  later READs of both lanes checked; a
                                                                                                        listed miss for DR-26).
-DR-26 PLL A loses lock in mid-traffic. Its outputs   medium   None yet. The lane's alive flag should   make tb-short (top_first_pll_a.txt, a
-      stop, so the SRAM clock stops with the SRAM             fall on the domain reset itself rather   write dispatched 0.32 µs after the loss
-      reset asserted, and the channel's own reset             than on its clocked copy. Writes         never reaches SRAM; a listed miss).
-      copy, a flop on that clock, stays low until             accepted meanwhile are lost, as the
-      the clock returns. The lane is failed only              specification allows for an SRAM reset,
-      then, and for the whole loss the core goes              and no FLUSH covering them is
-      on dispatching writes into a channel whose              acknowledged, because the sequences
-      SRAM end is in reset, against the rules that            stop with the clocks.
+DR-26 PLL A loses lock in mid-traffic. Its outputs   medium   The SRAM end's alive flag clears         make tb-short (top_first_pll_a.txt,
+      stop, so the SRAM clock stops with the SRAM             asynchronously on the domain reset, so   which failed before the fix on a write
+      reset asserted, and the channel's own reset             the core sees it fall within three core  dispatched 0.32 µs after the loss that
+      copy, a flop on that clock, stays low until             cycles of the loss and fails the lane    never reached SRAM).
+      the clock returns. The lane is failed only              while the SRAM clock is stopped. Writes
+      then, and for the whole loss the core goes              dispatched in those cycles are lost, as
+      on dispatching writes into a channel whose              the specification allows for an SRAM
+      SRAM end is in reset, against the rules that            reset.
       no port accepts a transfer in reset and that
       an SRAM reset fails both lanes at once.
 ===== ============================================== ======== ======================================== ========================================

@@ -876,8 +876,8 @@ minutes with eight at a time, depending on the load.
   receive reset of each port, 11.6 µs after the clock returns.
 * ``top_first_pll_a`` sends the ARP reply 0.29 µs after PLL A locks again,
   0.27 µs after ``tx_rst`` ends, and its lane 0 egress abandons the READ
-  frame it was building at the lane clear. The run fails on DR-26 and is
-  a listed miss.
+  frame it was building at the lane clear. It failed on DR-26 until the
+  SRAM end's alive flag took the domain reset asynchronously.
 * ``top_first_lane`` finds the sequencer ready in the first core cycle
   after the lane stop, and the first WRITE after provisioning is
   dispatched 2.6 µs after it is queued.
