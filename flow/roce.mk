@@ -10,7 +10,7 @@ ROCE_RTL   := rtl/common/rnic_pkg.sv rtl/roce/roce_check_pkg.sv
 # ----------------------------------------------------------------------------
 # Unit tests
 # ----------------------------------------------------------------------------
-ROCE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-lint -Wno-style
+ROCE_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -j 3 -Wno-lint -Wno-style
 
 roce-test:
 	mkdir -p $(ROCE_BUILD)/cases

@@ -123,6 +123,17 @@ module roce_rx
   localparam int          LAST_ARP_WORD     = 6;
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+  // The parser acts on a copy of the reset one cycle later, so that the long
+  // route of the lane reset ends at this flop and stays out of the take
+  // decision. The keep stops synthesis from merging it with other copies.
+  logic parser_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) parser_rst <= rst;
+
+  // --------------------------------------------------------------------------
   // Frame state
   // --------------------------------------------------------------------------
   state_t                    state;
@@ -131,6 +142,7 @@ module roce_rx
   logic [9:0]                position;
   logic [15:0]               hold;
   logic                      final_word;
+  logic                      final_word_next;
   logic                      in_payload;
   logic                      mac_high_local;
   logic                      mac_high_broadcast;
@@ -139,6 +151,7 @@ module roce_rx
 
   // IPv4 and BTH
   logic [8:0]                last_word;
+  logic [8:0]                word_before_last;
   logic [15:0]               udp_length;
   logic [19:0]               checksum_sum;
   logic                      checksum_good;
@@ -163,36 +176,52 @@ module roce_rx
   request_t                  pending;
   logic                      request_full;
   logic                      release_request;
+  logic                      release_arp;
+  logic                      rewind;
+  logic                      frame_decided;
   logic                      arp_full;
   logic [47:0]               sender_mac;
   logic [31:0]               sender_ip;
 
   logic [31:0]               word;
   logic                      take;
+  logic                      walk;
   logic                      word_whole;
   logic                      ends_early;
   logic                      arp_final;
-  opcode_info_t              decoded;
+  logic                      arp_final_next;
+  logic                      stall;
   logic                      ring_write;
+
+  // Compares on the held half, made one beat early
+  opcode_info_t              decoded;
+  logic                      held_version;
+  logic                      held_protocol;
+  logic                      held_ip;
+  logic                      held_udp_length;
+  logic                      held_tver;
+  logic                      held_qpn;
+  logic                      held_arp_type;
+  logic                      held_arp_sizes;
 
   // The IPv4 header starts two bytes into a beat, with or without a VLAN
   // tag. Each beat then completes one word of the IPv4 packet from the low
   // half held from the previous beat and its own high half.
   assign word       = {hold, frame_beat.data[31:16]};
-  assign take       = frame_valid && frame_ready;
+  assign take       = frame_valid && !parser_rst && !stall;
+  assign walk       = frame_valid && !parser_rst && !stall && !frame_decided;
   assign word_whole = !frame_beat.last || frame_beat.bytes >= 3'd2;
-  assign arp_final  = state == STATE_ARP && position[LAST_ARP_WORD];
-  assign decoded    = opcode_info(word[31:24]);
 
-  // Both outputs are quiet from the first cycle of a reset
-  assign request_valid = request_full && !rst;
-  assign arp_valid     = arp_full && !rst;
+  // Both outputs are quiet from the first cycle of the reset copy
+  assign request_valid = request_full && !parser_rst;
+  assign arp_valid     = arp_full && !parser_rst;
 
   // A finished packet waits here while its output is still occupied, so a
   // stalled consumer holds the frame stream rather than losing requests.
-  assign frame_ready = !rst
-                    && !(state == STATE_IPV4 && final_word && request_full)
-                    && !(arp_final && arp_full);
+  // The stall is registered to keep the take one LUT deep. It counts an
+  // output as full until the cycle after it is taken, which costs one cycle
+  // of a stall and never lets a beat through early.
+  assign frame_ready = !parser_rst && !stall;
 
   always_comb begin
     case (state)
@@ -206,7 +235,11 @@ module roce_rx
   // Outcome of the current beat
   // --------------------------------------------------------------------------
   // Word positions count from the start of the IPv4 header. Checks run in
-  // header order and the first one that fails picks the counter.
+  // header order and the first one that fails picks the counter. The outcome
+  // is worked out whether or not the beat is taken, then registered with the
+  // take and acted on in the next cycle, so no compare reaches the ring
+  // pointers or the state. A beat taken in that cycle is ignored when the
+  // outcome closed its frame.
   logic not_ours;
   logic malformed;
   logic ring_full;
@@ -233,54 +266,75 @@ module roce_rx
     bad_pkey     = 1'b0;
     accepted     = 1'b0;
     arp_accepted = 1'b0;
-    if (take)
-      case (state)
-        STATE_ETHERNET: begin
-          malformed = frame_beat.last;
-          not_ours  = !frame_beat.last && beat_index == 2'd3
-                   && ethertype_refused(frame_beat.data[31:16], 1'b1);
-        end
+    case (state)
+      STATE_ETHERNET: begin
+        malformed = frame_beat.last;
+        not_ours  = !frame_beat.last && beat_index == 2'd3
+                 && ethertype_refused(frame_beat.data[31:16], 1'b1);
+      end
 
-        STATE_VLAN: begin
-          malformed = frame_beat.last;
-          not_ours  = !frame_beat.last && ethertype_refused(frame_beat.data[31:16], 1'b0);
-        end
+      STATE_VLAN: begin
+        malformed = frame_beat.last;
+        not_ours  = !frame_beat.last && ethertype_refused(frame_beat.data[31:16], 1'b0);
+      end
 
-        STATE_IPV4: begin
-          malformed  = ends_early
-                    || (position[0] && (word[31:24] != 8'h45 || word[1:0] != 2'd0
-                                        || word[15:0] < 16'd44 || word[15:0] > 16'd1500))
-                    || (position[1] && word[13:0] != 14'd0)
-                    || (position[6] && (!checksum_good || word[31:16] != udp_length))
-                    || (position[7] && (!decoded.known || word[19:16] != 4'd0))
-                    || (position[9] && length_bad);
-          not_ours   = !ends_early
-                    && ((position[2] && word[23:16] != 8'd17)
-                     || (position[4] && word != local_ip)
-                     || (position[5] && word[15:0] != ROCE_UDP_PORT)
-                     || (position[8] && word[23:8] != qpn_base));
-          ring_full  = !ends_early && position[9] && !length_bad && room_short;
-          accepted   = !ends_early && final_word && word == icrc_wire(crc) && pkey_good;
-          icrc_error = !ends_early && final_word && word != icrc_wire(crc);
-          bad_pkey   = !ends_early && final_word && word == icrc_wire(crc) && !pkey_good;
-        end
+      STATE_IPV4: begin
+        malformed  = ends_early
+                  || (position[0] && (!held_version || word[1:0] != 2'd0
+                                      || word[15:0] < 16'd44 || word[15:0] > 16'd1500))
+                  || (position[1] && word[13:0] != 14'd0)
+                  || (position[6] && (!checksum_good || !held_udp_length))
+                  || (position[7] && (!decoded.known || !held_tver))
+                  || (position[9] && length_bad);
+        not_ours   = !ends_early
+                  && ((position[2] && !held_protocol)
+                   || (position[4] && !(held_ip && word[15:0] == local_ip[15:0]))
+                   || (position[5] && word[15:0] != ROCE_UDP_PORT)
+                   || (position[8] && !(held_qpn && word[15:8] == qpn_base[7:0])));
+        ring_full  = !ends_early && position[9] && !length_bad && room_short;
+        accepted   = !ends_early && final_word && word == icrc_wire(crc) && pkey_good;
+        icrc_error = !ends_early && final_word && word != icrc_wire(crc);
+        bad_pkey   = !ends_early && final_word && word == icrc_wire(crc) && !pkey_good;
+      end
 
-        STATE_ARP: begin
-          malformed    = ends_early;
-          not_ours     = !ends_early
-                      && ((position[0] && word != 32'h0001_0800)
-                       || (position[1] && word != 32'h0604_0001)
-                       || (position[LAST_ARP_WORD] && word != local_ip));
-          arp_accepted = !ends_early && position[LAST_ARP_WORD] && word == local_ip;
-        end
+      STATE_ARP: begin
+        malformed    = ends_early;
+        not_ours     = !ends_early
+                    && ((position[0] && !(held_arp_type && word[15:0] == 16'h0800))
+                     || (position[1] && !(held_arp_sizes && word[15:0] == 16'h0001))
+                     || (position[LAST_ARP_WORD] && !(held_ip && word[15:0] == local_ip[15:0])));
+        arp_accepted = !ends_early && position[LAST_ARP_WORD] && held_ip
+                    && word[15:0] == local_ip[15:0];
+      end
 
-        default: ;
-      endcase
+      default: ;
+    endcase
   end
 
   assign drop       = not_ours || malformed || ring_full || icrc_error || bad_pkey;
-  assign ring_write = take && state == STATE_IPV4 && in_payload && !final_word && !ends_early
-                   && rule == PAYLOAD_ANY;
+  // Inside the payload a frame can only end early, so the write needs
+  // neither the stall terms nor the outcome
+  assign ring_write = walk && !frame_beat.last
+                   && state == STATE_IPV4 && in_payload && !final_word && rule == PAYLOAD_ANY;
+
+  // Flags of the last word, cleared whenever their state is left, so that
+  // the stall can leave the state out
+  always_comb begin
+    final_word_next = final_word;
+    arp_final_next  = arp_final;
+    if (walk && state == STATE_ETHERNET && beat_index == 2'd3) begin
+      final_word_next = 1'b0;
+      arp_final_next  = 1'b0;
+    end
+    if (walk && state == STATE_IPV4)
+      final_word_next = !position[0] && word_index == word_before_last;
+    if (walk && state == STATE_ARP)
+      arp_final_next = position[LAST_ARP_WORD-1];
+    if (frame_decided || (take && frame_beat.last)) begin
+      final_word_next = 1'b0;
+      arp_final_next  = 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Frame walk
@@ -300,8 +354,19 @@ module roce_rx
                 > 16'(PAYLOAD_WORDS);
 
     if (take) begin
-      hold <= frame_beat.data[15:0];
+      hold            <= frame_beat.data[15:0];
+      decoded         <= opcode_info(frame_beat.data[15:8]);
+      held_version    <= frame_beat.data[15:8] == 8'h45;
+      held_protocol   <= frame_beat.data[7:0] == 8'd17;
+      held_ip         <= frame_beat.data[15:0] == local_ip[31:16];
+      held_udp_length <= frame_beat.data[15:0] == udp_length;
+      held_tver       <= frame_beat.data[3:0] == 4'd0;
+      held_qpn        <= frame_beat.data[7:0] == qpn_base[15:8];
+      held_arp_type   <= frame_beat.data[15:0] == 16'h0001;
+      held_arp_sizes  <= frame_beat.data[15:0] == 16'h0604;
+    end
 
+    if (walk) begin
       case (state)
         STATE_ETHERNET: begin
           beat_index <= beat_index + 2'd1;
@@ -319,7 +384,6 @@ module roce_rx
             2'd3: begin
               word_index <= 9'd0;
               position   <= 10'd1;
-              final_word <= 1'b0;
               in_payload <= 1'b0;
               crc        <= ICRC_SEED;
               crc_mask   <= icrc_mask(9'd0);
@@ -344,7 +408,6 @@ module roce_rx
         STATE_IPV4: begin
           word_index <= word_index + 9'd1;
           position   <= position << 1;
-          final_word <= !position[0] && word_index + 9'd1 == last_word;
           in_payload <= word_index + 9'd1 >= FIRST_HEADER_WORD && word_index + 9'd1 >= payload_begin;
           crc_mask   <= icrc_mask(word_index + 9'd1);
           if (!final_word)
@@ -355,8 +418,9 @@ module roce_rx
                           + {4'd0, word[31:16]} + {4'd0, word[15:0]};
 
           if (position[0]) begin
-            last_word  <= word[10:2] - 9'd1;
-            udp_length <= word[15:0] - 16'd20;
+            last_word        <= word[10:2] - 9'd1;
+            word_before_last <= word[10:2] - 9'd2;
+            udp_length       <= word[15:0] - 16'd20;
           end
           if (position[7]) begin
             has_reth            <= decoded.reth;
@@ -425,40 +489,46 @@ module roce_rx
 
         default: ;
       endcase
-
-      // Drops and frame end
-      if (drop) begin
-        state         <= STATE_DISCARD;
-        write_pointer <= head;
-      end
-      if (accepted || arp_accepted)
-        state <= STATE_DISCARD;
-      if (frame_beat.last) begin
-        state      <= STATE_ETHERNET;
-        beat_index <= 2'd0;
-      end
     end
+
+    final_word <= final_word_next;
+    arp_final  <= arp_final_next;
+    stall      <= (final_word_next && (request_full || release_request))
+               || (arp_final_next && (arp_full || release_arp));
+
+    // Frame end, after an outcome that closed the frame
+    if (frame_decided)
+      state <= STATE_DISCARD;
+    if (take && frame_beat.last) begin
+      state      <= STATE_ETHERNET;
+      beat_index <= 2'd0;
+    end
+
+    // Registered outcomes
+    frame_decided   <= walk && (drop || accepted || arp_accepted) && !frame_beat.last;
+    rewind          <= walk && drop;
+    release_request <= walk && accepted;
+    release_arp     <= walk && arp_accepted;
 
     if (ring_write)
       write_pointer <= write_pointer + 1'b1;
+    if (rewind)
+      write_pointer <= head;
 
     // Outputs
-    // The copy waits one cycle to keep the ICRC compare off its wide enable.
     // Pending fields change no earlier than the end of the next beat, so the
     // copy still sees this packet.
-    release_request <= accepted;
-    if (accepted)
-      head <= pending.payload_end;
     if (request_valid && request_ready)
       request_full <= 1'b0;
     if (release_request) begin
+      head         <= pending.payload_end;
       request      <= pending;
       request_full <= 1'b1;
     end
 
     if (arp_valid && arp_ready)
       arp_full <= 1'b0;
-    if (arp_accepted) begin
+    if (release_arp) begin
       arp_full         <= 1'b1;
       arp_mac          <= sender_mac;
       arp_ip           <= sender_ip;
@@ -466,20 +536,26 @@ module roce_rx
       arp_vlan_tci     <= pending.vlan_tci;
     end
 
-    count_accepted   <= accepted;
-    count_icrc_error <= icrc_error;
-    count_not_ours   <= not_ours;
-    count_malformed  <= malformed;
-    count_ring_full  <= ring_full;
-    count_bad_pkey   <= bad_pkey;
+    count_accepted   <= walk && accepted;
+    count_icrc_error <= walk && icrc_error;
+    count_not_ours   <= walk && not_ours;
+    count_malformed  <= walk && malformed;
+    count_ring_full  <= walk && ring_full;
+    count_bad_pkey   <= walk && bad_pkey;
 
-    if (rst) begin
+    if (parser_rst) begin
       state            <= STATE_ETHERNET;
       beat_index       <= 2'd0;
+      final_word       <= 1'b0;
+      arp_final        <= 1'b0;
+      stall            <= 1'b0;
       head             <= '0;
       write_pointer    <= '0;
       request_full     <= 1'b0;
       release_request  <= 1'b0;
+      release_arp      <= 1'b0;
+      rewind           <= 1'b0;
+      frame_decided    <= 1'b0;
       arp_full         <= 1'b0;
       count_accepted   <= 1'b0;
       count_icrc_error <= 1'b0;
@@ -500,5 +576,35 @@ module roce_rx
       ring[write_pointer[PAYLOAD_PTR_BITS-1:0]] <= word;
     payload_data <= ring[payload_address];
   end
+
+`ifdef VERILATOR
+  // --------------------------------------------------------------------------
+  // Registered outcomes
+  // --------------------------------------------------------------------------
+  // A rewind would lose a word written in the same cycle, and a beat taken
+  // behind an outcome that closed its frame is ignored, so it must not be the
+  // start of the next frame.
+  rewind_without_write: assert property (
+    @(posedge clk) disable iff (parser_rst) rewind |-> !ring_write
+  ) else $error("%m: payload word written while the ring rewinds");
+
+  closed_frame_continues: assert property (
+    @(posedge clk) disable iff (parser_rst) frame_decided && take |-> state != STATE_ETHERNET
+  ) else $error("%m: beat of a new frame ignored after an outcome");
+
+  // Registered stall
+  stall_covers_outputs: assert property (
+    @(posedge clk) disable iff (parser_rst)
+      (final_word && request_full) || (arp_final && arp_full) |-> stall
+  ) else $error("%m: beat open while its finished packet has no room");
+
+  final_word_in_ipv4: assert property (
+    @(posedge clk) disable iff (parser_rst) final_word |-> state == STATE_IPV4
+  ) else $error("%m: final_word set outside an IPv4 packet");
+
+  arp_final_in_arp: assert property (
+    @(posedge clk) disable iff (parser_rst) arp_final |-> state == STATE_ARP
+  ) else $error("%m: arp_final set outside an ARP frame");
+`endif
 
 endmodule

@@ -91,13 +91,18 @@ module roce_rx_tb;
   bit          consumer_hold = 1'b0;
 
   bit  frame_valid_taken_first = 1'b0;
-  bit  rst_previous  = 1'b1;
+  bit  parser_reset  = 1'b0;
+  bit  parser_reset_previous = 1'b0;
   int  gap_percent   = 0;
   int  ready_percent = 100;
   bit  sink_stall    = 1'b0;
   longint cycle      = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The parser acts on its own copy of the reset, one cycle behind rst. The
+  // copy holds no value before the first edge, so cycle 0 goes unchecked.
+  always @(posedge clk) parser_reset <= rst;
 
   function automatic bit quiet();
     return expected_outcomes.size() == 0 && expected_requests.size() == 0
@@ -129,9 +134,9 @@ module roce_rx_tb;
     string name;
     pulses = int'(count_accepted) + int'(count_icrc_error) + int'(count_not_ours)
            + int'(count_malformed) + int'(count_ring_full) + int'(count_bad_pkey);
-    if (rst) begin
+    if (parser_reset) begin
       if (pulses != 0 || request_valid || arp_valid || frame_ready)
-        check(1'b0, "outputs active during reset");
+        check(1'b0, $sformatf("outputs active during reset, cycle %0d", cycle));
     end else if (pulses > 1)
       check(1'b0, "several outcome pulses in one cycle");
     else if (pulses == 1) begin
@@ -153,7 +158,7 @@ module roce_rx_tb;
     frame_case   f;
     request_t    r;
     logic [11:0] end_pointer;
-    if (!rst && request_valid && request_ready) begin
+    if (!parser_reset && request_valid && request_ready) begin
       if (expected_requests.size() == 0)
         check(1'b0, $sformatf("unexpected request opcode %02x", request.opcode));
       else begin
@@ -179,7 +184,7 @@ module roce_rx_tb;
   // ARP sink
   always @(posedge clk) begin
     frame_case f;
-    if (!rst && arp_valid && arp_ready) begin
+    if (!parser_reset && arp_valid && arp_ready) begin
       if (expected_arps.size() == 0)
         check(1'b0, "unexpected ARP request");
       else begin
@@ -308,8 +313,9 @@ module roce_rx_tb;
 
   // First beat after reset, recorded by a monitor so the driver stays simple
   always @(posedge clk) begin
-    if (rst_previous && !rst) frame_valid_taken_first <= frame_valid && frame_ready;
-    rst_previous <= rst;
+    if (parser_reset_previous && !parser_reset)
+      frame_valid_taken_first <= frame_valid && frame_ready;
+    parser_reset_previous <= parser_reset;
   end
 
   // --------------------------------------------------------------------------
@@ -673,11 +679,21 @@ module roce_rx_tb;
     ready_percent = 100;
     beats = 0;
     foreach (cases[i]) beats += cases[i].words.size();
-    start = cycle;
-    run_cases("minimum");
-    $display("line rate: %0d frames, %0d beats in %0d cycles, %.1f cycles per frame",
-             cases.size(), beats, cycle - start, real'(cycle - start) / cases.size());
+    start        = cycle;
+    stall_cycles = 0;
+    fork : full_speed
+      run_cases("minimum");
+      forever begin
+        @(posedge clk);
+        if (frame_valid && !frame_ready) stall_cycles++;
+      end
+    join_any
+    disable full_speed;
+    $display("line rate: %0d frames, %0d beats in %0d cycles, %.1f cycles per frame, %0d stalls",
+             cases.size(), beats, cycle - start, real'(cycle - start) / cases.size(),
+             stall_cycles);
     check(cycle - start <= longint'(beats) + longint'(cases.size()) + 20, "one beat per cycle");
+    check(stall_cycles == 0, $sformatf("no beat held at full speed (%0d held)", stall_cycles));
 
     // Resets
     gap_percent   = 10;
