@@ -12,6 +12,7 @@ rtl/common/stream_register.sv
 rtl/common/sync_bit.sv
 rtl/mac/mac_crc32.sv
 rtl/mac/mac_event_crossing.sv
+rtl/mac/mac_length_fifo.sv
 rtl/mac/mac_port.sv
 rtl/mac/mac_rx_fifo.sv
 rtl/mac/mac_rx_framer.sv

@@ -13,6 +13,7 @@ MAC_RTL := rtl/common/rnic_pkg.sv \
            rtl/mac/mac_rx_monitor.sv \
            rtl/mac/mac_event_crossing.sv \
            rtl/mac/mac_rx_framer.sv \
+           rtl/mac/mac_length_fifo.sv \
            rtl/mac/mac_rx_fifo.sv \
            rtl/mac/mac_tx_fifo.sv \
            rtl/mac/mac_tx_framer.sv \

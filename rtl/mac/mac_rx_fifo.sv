@@ -55,27 +55,35 @@ module mac_rx_fifo
   logic        length_valid;
   logic        length_take;
   logic        length_ready;
+  logic        commit_pulse;
+  logic [10:0] commit_length;
 
   assign receive_reset = rst | hold;
 
-  async_fifo #(.WIDTH(11), .DEPTH(LENGTH_FRAMES)) lengths (
+  // The length is written one cycle after the commit, from flops, so that
+  // the commit decision stays off the pointer step inside the FIFO.
+  always_ff @(posedge write_clk) begin
+    if (frame_commit) commit_length <= frame_length;
+    if (write_rst) commit_pulse <= 1'b0;
+    else           commit_pulse <= frame_commit;
+  end
+
+  mac_length_fifo #(.WIDTH(11), .DEPTH(LENGTH_FRAMES)) lengths (
     .rst_async   (receive_reset),
     .write_clk   (write_clk),
-    .write_data  (frame_length),
-    .write_valid (frame_commit),
-    .write_ready (length_ready),
+    .write_data  (commit_length),
+    .write_valid (commit_pulse),
+    .write_room  (length_ready),
     .read_clk    (clk),
     .read_data   (length_head),
     .read_valid  (length_valid),
     .read_ready  (length_take)
   );
 
-  // Registered to keep the Gray compare off the commit decision. It lags
-  // only in the cycle after a commit, and the next commit comes at least 64
-  // cycles later.
-  always_ff @(posedge write_clk)
-    if (write_rst) commit_ready <= 1'b0;
-    else           commit_ready <= length_ready;
+  // The room is a register of the length FIFO. It lags only in the cycles
+  // right after a commit, and the next commit comes at least 64 cycles
+  // later.
+  assign commit_ready = length_ready;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -214,7 +222,6 @@ module mac_rx_fifo
   // commit count and the open flag have settled by then. The frames still
   // waiting in the length FIFO and a frame being received are lost with the
   // receive reset, and one pulse per frame follows.
-  logic       commit_pulse;
   logic       commit_seen;
   logic       length_pop;
   logic [5:0] waiting;
@@ -222,13 +229,9 @@ module mac_rx_fifo
   logic [5:0] lost;
   logic       active_seen;
   logic       loss;
+  logic       loss_seen;
 
   (* async_reg = "true" *) logic [1:0] open_synced;
-
-  // Registered to keep the count off the commit decision
-  always_ff @(posedge write_clk)
-    if (write_rst) commit_pulse <= 1'b0;
-    else           commit_pulse <= frame_commit;
 
   mac_event_crossing commit_count (
     .rst_async    (receive_reset),
@@ -246,18 +249,22 @@ module mac_rx_fifo
     if (rst || hold) waiting <= '0;
     else             waiting <= waiting_next;
 
+  // The frames are added up a cycle after the loss, when the hold has
+  // stopped the reader and the waiting count holds its last value.
   always_ff @(posedge clk)
     if (rst) begin
       open_synced <= '0;
       active_seen <= 1'b0;
+      loss_seen   <= 1'b0;
       lost        <= '0;
       frame_lost  <= 1'b0;
     end else begin
       open_synced <= {open_synced[0], frame_open};
       active_seen <= clock_active;
+      loss_seen   <= loss;
       frame_lost  <= lost != '0;
-      if (loss)
-        lost <= lost + waiting_next + 6'(open_synced[1]);
+      if (loss_seen)
+        lost <= lost + waiting + 6'(open_synced[1]);
       else if (lost != '0)
         lost <= lost - 1'b1;
     end

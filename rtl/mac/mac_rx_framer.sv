@@ -80,9 +80,13 @@ module mac_rx_framer #(
   logic data_byte;
   logic word_complete;
   logic frame_end;
+  logic frame_close;
   logic partial_word;
   logic frame_good;
   logic frame_fits;
+  logic close_commit;
+  logic close_drop;
+  logic close_write;
 
   assign data_byte     = state == DATA && in_valid && !too_long;
   assign word_complete = data_byte && delay_full && byte_count[1:0] == 2'd3;
@@ -91,6 +95,24 @@ module mac_rx_framer #(
 
   assign frame_good = !receive_error && !too_long && long_enough && crc_match;
   assign frame_fits = !overflow && (!partial_word || word_space) && commit_ready;
+
+  // The outcome is worked out in the cycle after the frame ends, once the
+  // residue compare of the final CRC is registered, and acted on in the
+  // cycle after that, so neither the compare nor the outcome reaches the
+  // FIFO pointers. The frame flags hold until a new preamble has been seen,
+  // and no word is written in the meantime.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_close  <= 1'b0;
+      close_commit <= 1'b0;
+      close_drop   <= 1'b0;
+      close_write  <= 1'b0;
+    end else begin
+      frame_close  <= frame_end;
+      close_commit <= frame_close && frame_good && frame_fits;
+      close_drop   <= frame_close && !(frame_good && frame_fits);
+      close_write  <= frame_close && frame_good && frame_fits && partial_word;
+    end
 
   // --------------------------------------------------------------------------
   // FIFO write side
@@ -102,8 +124,8 @@ module mac_rx_framer #(
     if (word_complete && !overflow && word_space) word_write = 1'b1;
 
     // Unused bytes of the last word are zero
-    if (frame_end) begin
-      word_write = frame_good && frame_fits && partial_word;
+    if (close_commit || close_drop) begin
+      word_write = close_write;
       unique case (byte_count[1:0])
         2'd1:    word_data = {pack[23:16], 24'd0};
         2'd2:    word_data = {pack[23:8], 16'd0};
@@ -112,14 +134,15 @@ module mac_rx_framer #(
     end
   end
 
-  assign frame_commit   = frame_end && frame_good && frame_fits;
-  assign frame_drop     = frame_end && !(frame_good && frame_fits);
+  assign frame_commit   = close_commit;
+  assign frame_drop     = close_drop;
   assign frame_length   = byte_count - 11'd4;
 
   // Each dropped frame steps one counter, RX_ER first, then the length, then
-  // the FCS. The reason is taken in the cycle after the frame ends, from
-  // flags that hold until the next preamble, to keep it off the commit
-  // decision. The open flag is read in the core clock, so it leaves a flop.
+  // the FCS. The reason is taken from flags that hold until the next
+  // preamble, to keep it off the commit decision. The open flag is read in
+  // the core clock, so it leaves a flop, and it stays high until the commit
+  // is counted.
   logic frame_ended;
 
   always_ff @(posedge clk or posedge rst)
@@ -132,14 +155,19 @@ module mac_rx_framer #(
       fcs_event           <= 1'b0;
       overflow_event      <= 1'b0;
     end else begin
-      frame_open          <= state == DATA;
-      frame_ended         <= frame_end;
+      frame_open          <= state == DATA || frame_close || close_commit || close_drop;
+      frame_ended         <= frame_close;
       receive_error_event <= frame_ended && receive_error;
       oversize_event      <= frame_ended && !receive_error && too_long;
       runt_event          <= frame_ended && !receive_error && !too_long && !long_enough;
       fcs_event           <= frame_ended && !receive_error && !too_long && long_enough && !crc_match;
-      overflow_event      <= frame_end && frame_good && !frame_fits;
+      overflow_event      <= frame_close && frame_good && !frame_fits;
     end
+
+  // Compared from the register, a cycle after each byte
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc_match <= 1'b0;
+    else     crc_match <= crc == CRC_RESIDUE;
 
   // --------------------------------------------------------------------------
   // Sequencing
@@ -149,7 +177,6 @@ module mac_rx_framer #(
       state         <= IDLE;
       byte_count    <= '0;
       crc           <= '1;
-      crc_match     <= 1'b0;
       long_enough   <= 1'b0;
       too_long      <= 1'b0;
       receive_error <= 1'b0;
@@ -166,7 +193,6 @@ module mac_rx_framer #(
         PREAMBLE: begin
           byte_count    <= '0;
           crc           <= '1;
-          crc_match     <= 1'b0;
           long_enough   <= 1'b0;
           too_long      <= 1'b0;
           receive_error <= 1'b0;
@@ -190,7 +216,6 @@ module mac_rx_framer #(
             if (!too_long) begin
               byte_count  <= byte_count + 1'b1;
               crc         <= crc_next;
-              crc_match   <= crc_next == CRC_RESIDUE;
               long_enough <= byte_count >= 11'(MIN_FRAME_BYTES - 1);
               delay       <= {delay[23:0], in_byte};
               if (byte_count[1:0] == 2'd3) delay_full <= 1'b1;

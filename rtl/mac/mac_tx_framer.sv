@@ -41,7 +41,7 @@ module mac_tx_framer #(
   logic [3:0]  gap;
   logic [2:0]  preamble_count;
   logic [1:0]  fcs_index;
-  logic [10:0] length;
+  logic [10:0] last_index;
   logic [10:0] byte_index;
   logic [23:0] shift;
   logic        discard;
@@ -65,7 +65,7 @@ module mac_tx_framer #(
       gap            <= '0;
       preamble_count <= '0;
       fcs_index      <= '0;
-      length         <= '0;
+      last_index     <= '0;
       byte_index     <= '0;
       shift          <= '0;
       discard        <= 1'b0;
@@ -89,7 +89,7 @@ module mac_tx_framer #(
           preamble_count <= '0;
           fcs_index      <= '0;
           byte_index     <= '0;
-          length         <= frame_length;
+          last_index     <= frame_length - 1'b1;
           if (frame_take) begin
             state   <= PREAMBLE;
             discard <= discard_request;
@@ -116,7 +116,7 @@ module mac_tx_framer #(
             shift     <= {shift[15:0], 8'h00};
           end
           byte_index <= byte_index + 1'b1;
-          if (byte_index == length - 1'b1) begin
+          if (byte_index == last_index) begin
             if (byte_index < 11'(MIN_DATA_BYTES - 1)) state <= PAD;
             else                                      state <= FCS;
           end
