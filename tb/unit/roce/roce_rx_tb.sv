@@ -530,6 +530,30 @@ module roce_rx_tb;
     return f;
   endfunction
 
+  // ARP request for local_ip that ends with the word before the target
+  // address, which leaves the parser one word short of the ARP output
+  function automatic frame_case build_arp_cut(string name);
+    frame_case  f;
+    logic [7:0] frame[$];
+
+    f         = new;
+    f.name    = name;
+    f.outcome = "malformed";
+    push_bytes(frame, 48'hFFFF_FFFF_FFFF, 6);
+    push_bytes(frame, 48'h02_00_5E_10_00_63, 6);
+    push_bytes(frame, 64'h0806, 2);
+    push_bytes(frame, 64'h0001_0800_0604_0001, 8);
+    push_bytes(frame, 48'h02_00_5E_10_00_63, 6);
+    push_bytes(frame, 32'h0A00_0063, 4);
+    push_bytes(frame, 48'd0, 6);
+
+    f.length = frame.size();
+    while (frame.size() % 4 != 0) frame.push_back(8'h00);
+    for (int i = 0; i < frame.size(); i += 4)
+      f.words.push_back({frame[i], frame[i + 1], frame[i + 2], frame[i + 3]});
+    return f;
+  endfunction
+
   // Every dropped case is followed by a good one, so a lost rewind shows
   task automatic add_case(frame_case f);
     cases.push_back(f);
@@ -578,6 +602,9 @@ module roce_rx_tb;
                            qpn_base));
     add_case(build_request("over_ipv4_limit", "malformed", OP_SEND_ONLY, 16'hFFFF, 1460, 1'b0,
                            1'b0, qpn_base));
+
+    // Frame that ends one word before the last ARP word
+    add_case(build_arp_cut("arp_cut_before_target"));
   endtask
 
   // Published frames through the same ICRC functions the parser uses
