@@ -163,6 +163,7 @@ module roce_rx
   payload_rule_t             rule;
   logic [1:0]                pad;
   logic signed [9:0]         payload_words;
+  logic [8:0]                ring_words;
   logic [8:0]                payload_begin;
   logic                      length_bad;
   logic                      room_short;
@@ -192,6 +193,7 @@ module roce_rx
   logic                      arp_final_next;
   logic                      stall;
   logic                      ring_write;
+  logic                      payload_open;
 
   // Compares on the held half, made one beat early
   opcode_info_t              decoded;
@@ -312,10 +314,11 @@ module roce_rx
   end
 
   assign drop       = not_ours || malformed || ring_full || icrc_error || bad_pkey;
-  // Inside the payload a frame can only end early, so the write needs
-  // neither the stall terms nor the outcome
-  assign ring_write = walk && !frame_beat.last
-                   && state == STATE_IPV4 && in_payload && !final_word && rule == PAYLOAD_ANY;
+  // Inside the payload a frame can only end early, and the stall is clear
+  // because neither last-word flag is set
+  assign payload_open = state == STATE_IPV4 && in_payload && !final_word && rule == PAYLOAD_ANY;
+  assign ring_write   = frame_valid && !parser_rst && !frame_decided && !frame_beat.last
+                     && payload_open;
 
   // Flags of the last word, cleared whenever their state is left, so that
   // the stall can leave the state out
@@ -349,9 +352,7 @@ module roce_rx
                || (payload_words == 0 && pad != 2'd0)
                || (rule == PAYLOAD_NONE && payload_words != 0)
                || (rule == PAYLOAD_QUADWORD && (payload_words != 10'sd2 || pad != 2'd0));
-    room_short <= {4'd0, ring_used}
-                + (rule == PAYLOAD_ANY ? {7'd0, payload_words[8:0]} : 16'd0)
-                > 16'(PAYLOAD_WORDS);
+    room_short <= {4'd0, ring_used} + {7'd0, ring_words} > 16'(PAYLOAD_WORDS);
 
     if (take) begin
       hold            <= frame_beat.data[15:0];
@@ -409,7 +410,13 @@ module roce_rx
           word_index <= word_index + 9'd1;
           position   <= position << 1;
           in_payload <= word_index + 9'd1 >= FIRST_HEADER_WORD && word_index + 9'd1 >= payload_begin;
-          crc_mask   <= icrc_mask(word_index + 9'd1);
+
+          // Every masked word lies within the first ten, so the position
+          // flags name the next word and keep the index adder off the mask
+          crc_mask <= '0;
+          for (int i = 0; i < 9; i++)
+            if (position[i]) crc_mask <= icrc_mask(9'(i + 1));
+
           if (!final_word)
             crc <= crc32_step(crc, word | crc_mask);
 
@@ -431,6 +438,8 @@ module roce_rx
             pkey_good           <= word[14:0] == 15'h7FFF;
             payload_words       <= $signed({1'b0, last_word}) - 10'sd10
                                  - $signed({7'd0, decoded.header_words});
+            ring_words          <= decoded.rule == PAYLOAD_ANY
+                                 ? last_word - 9'd10 - {6'd0, decoded.header_words} : 9'd0;
             payload_begin       <= FIRST_HEADER_WORD + {6'd0, decoded.header_words};
             pending.opcode      <= word[31:24];
             pending.va          <= 64'd0;
@@ -446,8 +455,7 @@ module roce_rx
             pending.payload_bytes <= rule == PAYLOAD_ANY
                                    ? {payload_words[8:0], 2'b00} - {9'd0, pad} : 11'd0;
             pending.payload_start <= head[PAYLOAD_PTR_BITS-1:0];
-            pending.payload_end   <= head + (rule == PAYLOAD_ANY ? {3'd0, payload_words[8:0]}
-                                                                 : 12'd0);
+            pending.payload_end   <= head + {3'd0, ring_words};
           end
           if (position[9]) begin
             pending.ack_request <= word[31];
@@ -597,6 +605,14 @@ module roce_rx
     @(posedge clk) disable iff (parser_rst)
       (final_word && request_full) || (arp_final && arp_full) |-> stall
   ) else $error("%m: beat open while its finished packet has no room");
+
+  stall_on_last_word: assert property (
+    @(posedge clk) disable iff (parser_rst) stall |-> final_word || arp_final
+  ) else $error("%m: stall without a last word ahead");
+
+  mask_follows_index: assert property (
+    @(posedge clk) disable iff (parser_rst) state == STATE_IPV4 |-> crc_mask == icrc_mask(word_index)
+  ) else $error("%m: ICRC mask out of step with the word index");
 
   final_word_in_ipv4: assert property (
     @(posedge clk) disable iff (parser_rst) final_word |-> state == STATE_IPV4
