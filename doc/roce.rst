@@ -277,24 +277,35 @@ and the tag are presented on the ARP output.
 The parser takes one beat per cycle. It holds ``frame_ready`` low only in
 three cases: during reset, when the next beat completes the ICRC word while
 the request output is still full, and when the next beat completes the last
-ARP word while the ARP output is still full. A stalled consumer therefore
-stops the frame stream and no request is lost.
+ARP word while the ARP output is still full. The stall is held in a
+register, so ``frame_ready`` rises one cycle after the waiting output is
+taken. A stalled consumer therefore stops the frame stream and no request is
+lost.
 
-``request_valid`` rises two cycles after the beat that completes the ICRC
-word. With the request output always ready, back-to-back minimum frames pass
-at one beat per cycle, 17.2 cycles per frame for the test mix of section 6.
-At line rate a minimum request frame arrives every 61.9 cycles.
+The outcome of a beat, one of the count pulses of section 3.6 or an ARP
+request, is registered and acts in the next cycle. In that cycle the frame
+is closed, the ring is rewound or the request is copied to the output, and a
+beat of the same frame taken in that cycle is ignored. ``request_valid``
+rises two cycles after the beat that completes the ICRC word, and
+``arp_valid`` two cycles after the beat that completes the last ARP word.
+With the request output always ready, back-to-back minimum frames pass at one
+beat per cycle with ``frame_ready`` never low, 17.2 cycles per frame for the
+test mix of section 6. At line rate a minimum request frame arrives every
+61.9 cycles.
 
 3.9 Reset
 ---------
 
-While ``rst`` is high, ``frame_ready``, ``request_valid``, ``arp_valid`` and
-the count pulses are low. A reset drops the packet in progress and any request
-or ARP request waiting at the outputs, and sets the ring pointers to zero, so
+The parser acts on its own register copy of ``rst``, so a reset takes effect
+one cycle after ``rst`` rises and ends one cycle after it falls. While the
+copy is high, ``frame_ready``, ``request_valid``, ``arp_valid`` and the count
+pulses are low. A reset drops the packet in progress and any request or ARP
+request waiting at the outputs, and sets the ring pointers to zero, so
 ``payload_free`` must return to zero with it. The ring contents are not
-cleared. The first beat after reset is taken as the start of a frame, so the
-frame source must be reset with the parser. The tail of a frame taken as a
-new frame normally fails the header checks and is counted as not ours.
+cleared. The first beat after the copy falls is taken as the start of a
+frame, so the frame source must be reset with the parser. The tail of a frame
+taken as a new frame normally fails the header checks and is counted as not
+ours.
 
 4 Egress Builder
 ================
@@ -467,17 +478,18 @@ Check              Coverage                                          Result
 packet.py selftest published frames against the Python ICRC and      6 passed
                    checksum
 Verilator lint     both units with all warnings                      clean
-roce_rx_tb         published frames through the RTL ICRC functions,  2,941 passed
+roce_rx_tb         published frames through the RTL ICRC functions,  2,943 passed
                    every opcode of section 3.2 with and without a
                    tag, payloads of 0 to 1,024 bytes with every pad
                    count, ARP requests, every drop of section 3.6,
                    bad ICRC with the ring rewound, ring full at the
                    exact boundary, ring wrap, 240 back-to-back
                    minimum frames with the request side stalled for
-                   3,000 cycles, resets in mid-frame, a frame in the
-                   first cycle after reset, a reset with a request
-                   waiting, and the directed P_Key and path MTU
-                   cases below
+                   3,000 cycles and again at full speed with no beat
+                   held, resets in mid-frame, a frame in the first
+                   cycle after reset, a reset with a request
+                   waiting, and the directed P_Key, path MTU and
+                   ARP cases below
 roce_tx_tb         every input kind with and without a tag under     255 passed
                    random stalls, turn taking, throughput, beat
                    stability, a reset in mid-frame and an input in
@@ -495,10 +507,21 @@ ICRC, which counts as an ICRC error, and a bad P_Key for another lane, which
 counts as not ours. They also pass payloads of 1,025, 1,028, 1,440 (WRITE
 ONLY) and 1,456 bytes (SEND ONLY, the largest that fits) with their ring
 contents checked, and refuse a total length of 1,504 bytes as malformed.
-Every dropped case is followed by a good packet whose ring pointers and
-payload are checked, so a ring that is not rewound shows. The generated
-drop case ``payload_over_mtu`` still expects a malformed outcome, and the
-testbench skips it while the case file says so.
+A last directed case is an ARP request for ``local_ip`` that ends one word
+before its target address, which counts as malformed. Every dropped case is
+followed by a good packet whose ring pointers and payload are checked, so a
+ring that is not rewound shows. The generated drop case
+``payload_over_mtu`` still expects a malformed outcome, and the testbench
+skips it while the case file says so.
+
+The testbench models the parser's reset copy and checks the outputs in the
+cycles in which the copy is high. Both testbenches are built with
+assertions on. The parser asserts that no payload word is written in a
+cycle in which the ring rewinds, that a beat ignored behind a closing
+outcome never starts a frame, that the registered stall covers every cycle
+in which a finished packet has no room and is only set with a last word
+ahead, that the last-word flags never outlive their state, and that the
+ICRC mask follows the word index.
 
 The READ section of ``roce_tx_tb`` builds its reference frames byte by byte,
 apart from the builder's functions. It sends 77 READ responses of every part
@@ -521,18 +544,33 @@ an edited published ICRC in the case file was caught by roce_rx_tb and by the
 comparison with a fresh run. The faults below were planted in copies of the
 units, and each was caught.
 
-========================================= =====================
-Fault                                     Result
-========================================= =====================
-READ pad count always 0                   roce_tx_tb 38 failed
-READ payload left out of the ICRC         roce_tx_tb 97 failed
-READ syndrome passed through, not 0x1F    roce_tx_tb 85 failed
-READ word count rounded down              roce_tx_tb 96 failed
-every P_Key accepted                      roce_rx_tb 530 failed
-payload above 1,024 bytes still malformed roce_rx_tb 17 failed
-limited-member P_Key 0x7FFF refused       roce_rx_tb 54 failed
-ring not rewound after a bad P_Key        roce_rx_tb 8 failed
-========================================= =====================
+============================================ ========================================
+Fault                                        Result
+============================================ ========================================
+READ pad count always 0                      roce_tx_tb 38 failed
+READ payload left out of the ICRC            roce_tx_tb 97 failed
+READ syndrome passed through, not 0x1F       roce_tx_tb 85 failed
+READ word count rounded down                 roce_tx_tb 96 failed
+every P_Key accepted                         roce_rx_tb 530 failed
+payload above 1,024 bytes still malformed    roce_rx_tb 17 failed
+limited-member P_Key 0x7FFF refused          roce_rx_tb 54 failed
+ring not rewound after a bad P_Key           roce_rx_tb 8 failed
+stall without the request output's full flag assertion ``stall_covers_outputs``
+one stall cycle ahead of every ICRC word     roce_rx_tb 1 failed, 240 beats held
+stall after every released request           assertion ``stall_on_last_word``
+ring written behind a closing outcome        assertion ``rewind_without_write``
+outcome of a last beat closes the next frame assertion ``closed_frame_continues``
+``final_word`` kept after a closing outcome  assertion ``final_word_in_ipv4``
+``arp_final`` kept at a frame end            assertion ``arp_final_in_arp``
+ICRC mask taken one word early               assertion ``mask_follows_index``
+``frame_ready`` from ``rst``, not its copy   roce_rx_tb 4 failed
+============================================ ========================================
+
+A failed assertion stops the simulation with an error. The fault with one
+stall cycle per frame still met the bound of one beat per cycle plus one
+cycle per frame, which is why the full-speed run also counts held beats.
+The ARP case was added when the ``arp_final`` fault first passed the
+testbench, because no other frame ends while that flag is set.
 
 7 Implementation
 ================
@@ -546,14 +584,46 @@ design.
 =========== ======= ======= ============ ======= ======= =============================
 Unit        LUT4    CCU2C   TRELLIS_FF   COMB    EBR     Fmax, seeds 1, 2, 3 (MHz)
 =========== ======= ======= ============ ======= ======= =============================
-roce_rx     1,053   98      1,160        1,319   4       137.8, 131.6, 135.6
-roce_tx     1,233   43      487          1,349   0       172.2, 172.0, 178.9
+roce_rx     1,096   102     1,200        1,374   4       172.9, 160.1, 177.8
+roce_tx     1,248   43      489          1,364   0       177.3, 187.6, 183.8
 =========== ======= ======= ============ ======= ======= =============================
+
+In the full design the worst core-clock paths of three placement seeds ran
+inside the parser, from the lane's reset register or the registered receive
+beat through the take, the opcode decode, the length and address checks and
+the outcome into the enable of the ring write pointer or into the frame
+state, 10.1 to 11.5 ns against 11.1 ns, with more than 80% of it routing.
+The parser therefore acts on a copy of its reset, registers the stall and
+the outcome of each beat, makes the compares on the held half of each word
+one beat early and takes the ring write from flops. ``make roce-ooc`` also
+counts the LUT levels from the ports to the first flop on the synthesized
+netlist, with a carry chain counted once where it is entered. The counts
+before and after the change are listed below.
+
+========================================== ====== =====
+Path                                       Before After
+========================================== ====== =====
+``rst`` to any flop                        10     0
+``frame_valid`` to the ring write enable   7      2
+``frame_beat`` to the ring write enable    8      2
+``frame_valid`` to the frame state         8      6
+``frame_beat`` to the frame state          9      5
+``frame_valid`` or ``frame_beat`` to any   9      7
+flop
+========================================== ====== =====
+
+The deepest remaining paths end at single flops, the registered outcomes
+and the stall, rather than at the wide enables of the ring pointer and the
+state. The change adds one cycle to ``arp_valid`` and to the release of a
+stall, and one cycle at each edge of a reset. ``request_valid`` and the
+count pulses keep their timing, so no cycle is added per frame. Before the
+change the same flow gave 137.8, 131.6 and 135.6 MHz for ``roce_rx`` with
+1,319 logic cells. The full design has not been placed and routed with it.
 
 Before the READ responses and the P_Key check the same flow gave 147.7,
 140.4 and 126.2 MHz for ``roce_rx`` and 184.4, 195.9 and 180.8 MHz for
 ``roce_tx``, whose payload path, word counter and length adder cost about
-190 logic cells. A lane's parser and builder take 2,668 logic cells and 4
+190 logic cells. A lane's parser and builder take 2,738 logic cells and 4
 EBRs against the estimate of 3,500 LUTs and 16 EBRs. No packet buffer is
 needed on the egress side, because every frame is generated from its
 fields and the READ payload waits in the read engine's return FIFO.

@@ -55,4 +55,6 @@ roce-ooc:
 	  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$" $(ROCE_BUILD)/$$unit.stat.txt || exit 1; \
 	  grep "Max frequency for clock" $(ROCE_BUILD)/$$unit.pnr.log | tail -1 | grep . || exit 1; \
 	done; \
+	python3 tb/unit/roce/lut_depth.py $(ROCE_BUILD)/roce_rx.json --port rst --port frame_valid \
+	  --port frame_beat --flop write_pointer --flop state || exit 1; \
 	test $$rx_status -eq 0 && test $$tx_status -eq 0
