@@ -90,9 +90,10 @@ After the SFD the receiver computes the CRC-32 over every byte, FCS included,
 and writes the frame into the receive FIFO four bytes behind the line, so the
 FCS is never stored. A frame is good when the CRC register holds the residue
 0xDEBB20E3 as RX_DV falls, RX_ER was never asserted, and its length is 64 to
-1,522 bytes. A good frame that fits is committed in the cycle after RX_DV
-falls. Every other frame is rolled back, so the core sees only whole good
-frames.
+1,522 bytes. The receiver registers the residue compare, decides the outcome
+in the second ``rx_clk`` cycle after RX_DV falls and acts on it in the third,
+when a good frame that fits is committed. Every other frame is rolled back,
+so the core sees only whole good frames.
 
 The outcome of each burst is given below.
 
@@ -125,15 +126,17 @@ frame of 1,518 data bytes takes 380 words, so two maximum frames fit with
 263 words to spare.
 
 The length of each committed frame is pushed into a length FIFO of 32
-entries in distributed RAM. Its Gray-coded write pointer is the committed
-frame count, and it steps by one per commit. The data write pointer jumps
-back when a frame is dropped and never leaves the receive clock. The core
-reads each frame from its own read pointer, whose Gray-coded copy returns to
-the receive clock one word at a time to free space. A frame that finds no
-room in the data FIFO, or no free entry in the length FIFO, is dropped whole.
-The room in the length FIFO is registered before the commit decision. It
-lags only in the cycle after a commit, and no frame can commit that soon.
-The reader holds one length itself, so up to 33 frames can wait.
+entries in distributed RAM, one ``rx_clk`` cycle after the commit. Its
+Gray-coded write pointer is the committed frame count, and it steps by one
+per commit. The data write pointer jumps back when a frame is dropped and
+never leaves the receive clock. The core reads each frame from its own read
+pointer, whose Gray-coded copy returns to the receive clock one word at a
+time to free space. A frame that finds no room in the data FIFO, or no free
+entry in the length FIFO, is dropped whole. The length FIFO keeps its room
+in a register, withheld for the cycle after each write, and writes only on
+it. The room can only grow between the decision and the write, because
+commits are at least 64 cycles apart. The reader holds one length itself, so
+up to 33 frames can wait.
 
 The reader fetches up to one word per core cycle into a four-entry skid
 buffer. With ``rx_ready`` held high a frame leaves at 360 MB/s, 2.9 times the
@@ -229,11 +232,13 @@ not changed for 64 core cycles (711 ns), and active again after 1,024
 consecutive core cycles (11.4 us) without such a gap. ``rx_clock_active``
 reports this state.
 
-The frames lost to a clock loss are counted in the core clock when the loss
-is declared. They are the committed frames still waiting in the length FIFO
-and the frame being received, if any. The core keeps the number of waiting
-frames from a Gray-coded count of commits less the lengths it has taken, and
-samples a receive-side flag that is high from the SFD to the end of a frame.
+The frames lost to a clock loss are counted in the core clock one cycle
+after the loss is declared, when the reader has stopped. They are the
+committed frames still waiting in the length FIFO and the frame being
+received, if any. The core keeps the number of waiting frames from a
+Gray-coded count of commits less the lengths it has taken, and samples a
+receive-side flag that is high from the SFD until the frame's commit is
+counted.
 The loss is declared 64 core cycles after the last activity toggle, so both
 have settled by then. One ``count_rx_clock_loss`` pulse per lost frame
 follows, at most 33 in a row. A frame that the reader has already started is
@@ -285,36 +290,51 @@ frame data                           write clock read clock  dual-clock EBR behi
 ``mac_port`` was synthesized alone with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context for the LFE5U-85F, speed grade 8, CABGA554 with
 ``make mac-ooc``. The clocks were constrained a third above their operating
-rates. The results for three seeds are listed below.
+rates. The results for three seeds at commit 396c2bb are listed below.
 
 ==== ================= ==================== ====================
 Seed ``clk`` (120 MHz) ``rx_clk`` (167 MHz) ``tx_clk`` (167 MHz)
 ==== ================= ==================== ====================
-1    148.2 MHz         167.1 MHz            173.9 MHz
-2    142.3 MHz         170.3 MHz            165.9 MHz, missed
-3    148.2 MHz         173.1 MHz            174.3 MHz
+1    161.4 MHz         196.7 MHz            187.6 MHz
+2    162.4 MHz         206.2 MHz            172.2 MHz
+3    163.7 MHz         189.1 MHz            172.6 MHz
 ==== ================= ==================== ====================
 
-The placed design uses 1,221 TRELLIS_COMB cells, 738 flip-flops, 21
+The placed design uses 1,219 TRELLIS_COMB cells, 810 flip-flops, 21
 distributed RAM blocks and 4 EBRs, against an estimate of 2,000 LUTs and
 4 EBRs per port. Cross-domain paths were reported but not constrained, and
-hold time was not analysed in this run.
-
-On seed 2 the transmit clock misses its target by 0.7%. The path runs from
+hold time was not analysed in this run. The transmit clock is limited by
 the unregistered output of the transmit FIFO's EBR, 4.26 ns after the
-clock, through 1.76 ns of routing into the word register, and it is the
-same path as before the counters were split. The transmit clock runs at
-125 MHz, so the path still has 2 ns of slack at the operating rate.
+clock, and the core clock by that of the receive FIFO's EBR.
 
-The separate drop counters first cost the receive clock its target on all
-three seeds (154.3, 151.0 and 166.6 MHz, against 194.3, 188.0 and
-195.4 MHz before). The longest path ran from the Gray pointer of the length
-FIFO through its full compare and the commit decision into the write
-address, and ABC had merged the new drop reasons into that cone. Three
-changes restored it: the drop reason is taken from the frame's flags in the
-cycle after the frame ends, the room in the length FIFO is registered, and
-each bit of the Gray-to-binary conversion of the read pointer is an XOR
-reduction of its own instead of a chain through the bits above it.
+The same flow at commit 3e62bf1 is compared with these results below.
+
+============ ============================= =============================
+Clock        Seeds 1, 2, 3 at 3e62bf1      Seeds 1, 2, 3 at 396c2bb
+             (MHz)                         (MHz)
+============ ============================= =============================
+``clk``      134.6, 138.4, 144.8           161.4, 162.4, 163.7
+``rx_clk``   166.7, 162.1, 159.2 (missed)  196.7, 206.2, 189.1
+``tx_clk``   176.5, 173.5, 173.4           187.6, 172.2, 172.6
+============ ============================= =============================
+
+The receive clock missed its target on every seed. Its longest path ran
+from the Gray write pointer of the length FIFO through the full compare and
+the write handshake into the pointer step and the write port of the
+distributed RAM, seven LUTs inside the shared dual-clock FIFO. The receive
+lengths now go into ``mac_length_fifo``, which keeps its room in a register
+and writes on a registered commit, so the compare feeds only that
+register. The residue compare of the CRC and the outcome logic in front of
+the write address came next, so the framer registers the residue compare,
+decides the outcome in the cycle after the frame ends and acts on it a
+cycle later. The transmitter compares its byte index with a last index
+registered when it takes a frame, which takes the length subtraction off
+its state, and the clock-loss count adds up the registered waiting count a
+cycle after the loss, which takes one adder off the core clock. Earlier,
+the separate drop counters had been kept off the commit decision by taking
+the drop reason from the frame's flags after the frame ends and by giving
+each bit of the Gray-to-binary conversion of the read pointer its own XOR
+reduction.
 
 8 Verification
 ==============
@@ -359,6 +379,9 @@ reached the core, less the overflow drops, plus the frame cut by the stop.
 In the last run ``rx_clock_stop`` lost one frame (the cut one) and
 ``rx_clock_stop_stalled`` four (three waiting and the cut one).
 
+The length FIFO asserts in simulation that every write finds room, because
+the framer decides on a room flag registered two cycles before the write.
+
 With the FCS check broken on purpose, ``rx_fcs_error`` fails. The faults
 below were planted in copies of the RTL, and each was caught.
 
@@ -369,6 +392,8 @@ waiting frames left out of the clock loss count ``rx_clock_stop_stalled``
 cut frame left out of the clock loss count      ``rx_clock_stop``, ``rx_clock_stop_stalled``
 runt frames counted as FCS errors               ``rx_length_limits``
 oversize counted before RX_ER                   ``rx_receive_error``
+framer commits without length FIFO room        lint (room unused), and with lint skipped
+                                                the assertion in ``rx_overflow``
 =============================================== ============================================
 
 The MAC has not been simulated as a netlist, and its crossings have not been
