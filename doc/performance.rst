@@ -75,9 +75,15 @@ Mark         D    M      D          D         D, A D, A  D        M
 ============ ==== ====== ========== ========= ==== ===== ======== ==========
 
 The MAC FIFO reads one word per cycle with one idle cycle per frame
-(beadwork-rnic Ethernet MAC, section 3.2). The parser takes one beat per
-cycle, and minimum frames passed back to back at 17.2 cycles each in
-``make roce-test``. The transport takes a request every 12 cycles with the
+(beadwork-rnic Ethernet MAC, section 3.2). The MAC receiver commits a frame
+three ``rx_clk`` cycles after RX_DV falls and writes its length one cycle
+later, 32 ns, within the 20 bytes of preamble and gap that follow every
+frame, so it adds latency and no cycle per frame. The parser takes one beat
+per cycle, and minimum frames passed back to back at 17.2 cycles each with
+no beat held in ``make roce-test``. It registers the outcome of every beat
+and acts on it while it takes the next beat. This adds one cycle to an ARP
+request, to the end of a stall and to each edge of a reset, and none to a
+request, which leaves two cycles after its ICRC word. The transport takes a request every 12 cycles with the
 region check, or 13 after a refusal (beadwork-rnic Transport, Region Check
 and Responses, section 5). The range tracker answers 11 cycles after it
 accepts a request and takes one every 11 cycles, and a command that needs no
@@ -261,14 +267,16 @@ external figure of 120 EBRs is kept as the budget. The design now expects
 The estimate and the measured figures of each unit are listed below. LUT
 counts are TRELLIS_COMB cells after placement out of context, the figures
 are per instance, and every figure was measured on the RTL of release 1.0
-(commit 2d6a610) with the unit's own ``make <unit>-ooc`` target, seed 1.
+(commit 2d6a610) with the unit's own ``make <unit>-ooc`` target, seed 1. The
+MAC and the parser were measured again after their timing changes, at
+commit 396c2bb.
 
 =================================== ===== ========= ========= ======== ======== ======================
 Unit                                Count Estimated Estimated Measured Measured Run
                                           LUTs      EBRs      LUTs     EBRs
 =================================== ===== ========= ========= ======== ======== ======================
-RGMII MAC with FIFOs and counters   2     2,000     4         1,215    4        ``make mac-ooc``
-RoCEv2 parser and builder with ICRC 2     3,500     16        2,683    4        ``make roce-ooc``
+RGMII MAC with FIFOs and counters   2     2,000     4         1,219    4        ``make mac-ooc``
+RoCEv2 parser and builder with ICRC 2     3,500     16        2,738    4        ``make roce-ooc``
 Transport, 256 QP contexts          2     4,500     6         5,736    6        ``make transport-ooc``
 Memory-region table                 2     2,500     6         1,106    2        ``make transport-ooc``
 Range tracker and coverage check    2     8,500     18        6,609    22       ``make tracker-ooc``
@@ -278,7 +286,7 @@ READ engine                         2     none      none      1,650    0        
 Register bus, statistics and MDIO   1     2,500     4         3,678    0        ``make mgmt-ooc``
 =================================== ===== ========= ========= ======== ======== ======================
 
-The parser and builder figure is the sum of ``roce_rx`` (1,319 cells,
+The parser and builder figure is the sum of ``roce_rx`` (1,374 cells,
 4 EBRs) and ``roce_tx`` (1,364 cells). The transport figure is the sum of
 ``transport`` (2,295 cells, 5 EBRs), ``response_queue`` (3,232 cells,
 1 EBR) and ``lane_registers`` (209 cells). The range tracker row is the
@@ -289,6 +297,6 @@ the SRAM channel figure. The management figure includes the flush-latency
 histograms and the scan harness around the block. The statistics counters
 sit in distributed RAM, so the block needs none of its four estimated EBRs.
 
-Two lanes and the management block add up to 47,756 cells, against the
+Two lanes and the management block add up to 47,874 cells, against the
 48,260 of the whole design placed on the device in run F of the run record
 Complete Design, Place and Route of Runs D, E and F.
