@@ -392,7 +392,7 @@ waiting frames left out of the clock loss count ``rx_clock_stop_stalled``
 cut frame left out of the clock loss count      ``rx_clock_stop``, ``rx_clock_stop_stalled``
 runt frames counted as FCS errors               ``rx_length_limits``
 oversize counted before RX_ER                   ``rx_receive_error``
-framer commits without length FIFO room        lint (room unused), and with lint skipped
+framer commits without length FIFO room         lint (room unused), and with lint skipped
                                                 the assertion in ``rx_overflow``
 =============================================== ============================================
 

@@ -608,8 +608,7 @@ Path                                       Before After
 ``frame_beat`` to the ring write enable    8      2
 ``frame_valid`` to the frame state         8      6
 ``frame_beat`` to the frame state          9      5
-``frame_valid`` or ``frame_beat`` to any   9      7
-flop
+either frame input to any flop             9      7
 ========================================== ====== =====
 
 The deepest remaining paths end at single flops, the registered outcomes
