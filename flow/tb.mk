@@ -168,7 +168,9 @@ tb-early-atomic:
 	@echo "tb-early-atomic: rule 2 rejected the atomic run ahead of a pending flush"
 
 # The SRAM port of the copy starts a new write entry only once in 256 SRAM
-# cycles, so the credits no longer bound the drain. The run passes only when
+# cycles, so the credits no longer bound the drain. The entry's start is
+# gated where the write is issued, where a pair opens and where a fetch
+# yields to writes. The run passes only when
 # the checker reports its third rule for a write not in SRAM 20 us after the
 # power-fail pin falls.
 TB_DRAIN_RTL := $(TB_BUILD)/slow_drain/rtl
@@ -177,9 +179,12 @@ TB_DRAIN_RTL := $(TB_BUILD)/slow_drain/rtl
 tb-slow-drain:
 	rm -rf $(TB_DRAIN_RTL) && mkdir -p $(dir $(TB_DRAIN_RTL)) && cp -r rtl $(TB_DRAIN_RTL)
 	python3 tb/top/plant_fault.py $(TB_DRAIN_RTL)/sram/zbt_controller.sv \
-	  --line-with 'assign write_available' \
+	  --line-with 'assign' \
 	  --replace '(active || next_valid)' '(active || (next_valid && slow_start == 8'"'"'d0))' \
 	  --before 'logic [7:0] slow_start = 8'"'"'d0;\nalways_ff @(posedge sram_clk) slow_start <= slow_start + 8'"'"'d1;'
+	python3 tb/top/plant_fault.py $(TB_DRAIN_RTL)/sram/zbt_controller.sv \
+	  --line-with 'assign pair_opening' \
+	  --replace 'write_open && next_valid' 'write_open && next_valid && slow_start == 8'"'"'d0'
 	$(MAKE) --no-print-directory TB_RTL_DIR=$(TB_DRAIN_RTL) TB_BUILD=$(TB_BUILD)/slow_drain tb-build
 	$(TB_RUNNER) --binary $(TB_BUILD)/slow_drain/top/tb_top --logs $(TB_BUILD)/slow_drain/logs \
 	  --jobs 1 --time-limit 900 --expect-failure tests/cases/top_fault_power.txt
