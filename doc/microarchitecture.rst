@@ -30,9 +30,12 @@ Response queue     ``response_queue``      per-QP response order, READ packets
 Egress builder     ``roce_tx``             ACK, NAK, FLUSH, READ, ATOMIC and ARP frames
 ================== ======================= ==========================================
 
-A register stage with a skid entry sits between the MAC's receive FIFO and
-the ingress parser, because the FIFO reads its last entry from LUT RAM
-without a register.
+Two register stages with skid entries sit between the MAC's receive FIFO and
+the ingress parser, one where the beat leaves the MAC and one beside the
+parser. The FIFO reads its last entry from LUT RAM without a register, and
+the parser's packet checks start on the beat, so neither end has the route
+across the die in front of its logic. The second stage adds one core cycle
+of latency and does not change the rate of one beat per cycle.
 
 Every request leaves the transport as a ``command_t`` and travels the whole
 chain in arrival order, including those that are dropped, refused or
@@ -57,6 +60,37 @@ to clear holds ``clear_busy`` high, and the lane accepts no request until every
 while it is failed, the sequencer takes every command that reaches it and
 drops it, releasing its payload in order, so the stages above it can empty
 before the clear.
+
+Each unit of a lane takes the core reset, the power-fail latch, the lane
+stop, the lane clear and the failed lane, as far as it uses them, from
+registers of its own placed beside it, so no long control net sits in front
+of a unit's decisions. Every copy of one control is loaded from the same
+source in the same cycle. The reset and latch copies are loaded from the
+domain reset and the management block's latch, one core cycle after them.
+The lane controller loads its stop, clear and failed copies from its next
+state, so they are high in the same cycles as its own ``lane_stop``,
+``lane_clear`` and ``lane_failed``, which a Verilator assertion checks. The
+MAC's transmitter takes the latch from a register of its own, loaded in the
+same cycle as the lane's copies. The copies are listed below.
+
+================== ============================================================
+Control            Units with a copy of their own
+================== ============================================================
+core reset         lane registers, ingress parser and its beat stage,
+                   transport, region check, sequencer, READ job queue, read
+                   engine, response queue, egress stage and builder
+power-fail latch   sequencer, READ job queue, read engine, SRAM channel,
+                   response queue, egress stage, MAC transmitter
+lane stop          sequencer, READ job queue, read engine, response queue,
+                   egress stage
+lane clear         transport, region check, sequencer, READ job queue, read
+                   engine, response queue, egress stage and builder
+failed lane        sequencer
+================== ============================================================
+
+The lane controller and the SRAM channel keep the domain reset, which
+reaches the channel FIFOs asynchronously, and the channel keeps the
+controller's own ``lane_failed``.
 
 3 Stage Interfaces
 ==================
@@ -204,7 +238,9 @@ fetched, which waits for the egress. Jobs taken meanwhile wait in order in a
 job queue of ``RESPONSE_SLOTS`` entries in the lane, so WRITEs behind a run
 of READs keep flowing. The sequencer takes no further command while the
 queue is full. This never happens, because every queued READ holds a
-response entry.
+response entry. The queue's ready and its job-present flag are registers,
+loaded from the next pointers, so neither the sequencer nor the read engine
+sees the pointer arithmetic of the other side.
 
 A job is eligible when the retired sequence has reached ``wait_seq`` and no
 older job of the same QP is still fetching. Eligible jobs take turns, one

@@ -262,6 +262,10 @@ only with a lane clear, so a READ cut short by it is never resumed.
 
 The channel sees the power fail through a synchronizer, after the engine, so
 no cancel word reaches a packet that was complete when it was presented.
+In the lane the engine takes the latch, the stop, the clear and its reset
+from registers of its own, loaded in the same cycle as those of the
+channel, the response queue and the READ job queue (beadwork-rnic
+Microarchitecture, section 2).
 
 7.2 Idle
 --------

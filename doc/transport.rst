@@ -15,6 +15,10 @@ per-QP order. ``lane_registers`` decodes the lane's register window and
 holds the lane's addresses.
 
 All four run in the core clock and have one synchronous, active-high reset.
+In the lane each takes its reset, and the transport, the region table and
+the response queue their lane clear, from registers of their own, and the
+response queue also its power-fail latch and lane stop (beadwork-rnic
+Microarchitecture, section 2).
 The rules they implement are those of the beadwork-rnic Specification,
 sections 2 to 4, 9 to 11 and 14, and the register layout is that of the
 beadwork-rnic Interface, sections 4.4 to 4.6. This document gives the

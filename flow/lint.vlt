@@ -39,6 +39,10 @@ lint_off -rule UNUSEDPARAM -file "*rtl/common/rnic_pkg.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/beadwork_core.sv" -match "*probe_*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/mac/mac_event_crossing.sv" -match "*binary*"
 
+// The lane's units take the stop and the clear from their own copies
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lane_core.sv" -match "*'lane_stop'*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/lane_core.sv" -match "*'lane_clear'*"
+
 // Outputs of the units that the lane does not use
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lane_core.sv" -match "*connection_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lane_core.sv" -match "*flushes_pending*"

@@ -92,16 +92,17 @@ module beadwork_core
     frame_beat_t tx_beat;
     logic        tx_valid;
     logic        tx_ready;
-    logic        power_fail_lane;
+    logic        power_fail_transmit;
 
-    // Every unit of a lane sees the latch from this one register, one cycle
-    // after the management block sets it, and its route across the die is a
-    // path of its own. The keep stops synthesis from merging the two lanes'
-    // copies with each other and with the management block's edge register.
+    // The transmitter takes the latch from a register of its own, loaded in
+    // the same cycle as the lane units' copies, so no response frame can
+    // start after the latch reaches the transmitter. The keep stops
+    // synthesis from merging it with the lanes' copies and with the
+    // management block's edge register.
     (* keep *)
     always_ff @(posedge core_clk)
-      if (core_rst) power_fail_lane <= 1'b0;
-      else          power_fail_lane <= power_fail_latched;
+      if (core_rst) power_fail_transmit <= 1'b0;
+      else          power_fail_transmit <= power_fail_latched;
 
     mac_port mac (
       .clk                 (core_clk),
@@ -113,7 +114,7 @@ module beadwork_core
       .rxd_fall            (rxd_fall[port]),
       .tx_clk              (tx_clk),
       .tx_rst              (tx_rst),
-      .tx_hold             (power_fail_lane),
+      .tx_hold             (power_fail_transmit),
       .tx_ctl_rise         (tx_ctl_rise[port]),
       .tx_ctl_fall         (tx_ctl_fall[port]),
       .txd_rise            (txd_rise[port]),
@@ -172,7 +173,7 @@ module beadwork_core
       .sram_dq_out             (sram_dq_out[port]),
       .sram_dq_drive           (sram_dq_drive[port]),
       .sram_dq_in              (sram_dq_in[port]),
-      .power_fail_latched      (power_fail_lane),
+      .power_fail_latched      (power_fail_latched),
       .lane_reset_request      (lane_reset_request[port]),
       .lane_reset_busy         (lane_reset_busy[port]),
       .lane_failed             (lane_failed[port]),

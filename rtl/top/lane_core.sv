@@ -31,7 +31,7 @@ module lane_core
   output logic                      sram_dq_drive,
   input  logic [35:0]               sram_dq_in,
 
-  // Lane events
+  // Lane events, the latch straight from the management block
   input  logic                      power_fail_latched,
   input  logic                      lane_reset_request,
   output logic                      lane_reset_busy,
@@ -63,16 +63,48 @@ module lane_core
 );
 
   // --------------------------------------------------------------------------
-  // Lane copy of the core reset
+  // Unit copies of the core reset and the power-fail latch
   // --------------------------------------------------------------------------
-  // The packet units take the reset from a register of their own, one core
-  // cycle after the domain reset, so that the domain's reset net stays out of
-  // their decisions. The lane control and the channel keep the domain reset,
-  // which reaches the channel FIFOs asynchronously.
-  logic lane_rst;
+  // Each packet unit takes the reset and the latch from registers of its
+  // own, one core cycle after the domain reset or the management block's
+  // latch, so that no long control net sits in front of a unit's decisions.
+  // Every copy is loaded from the same source, so every unit sees the event
+  // in the same cycle. The lane control and the channel keep the domain
+  // reset, which reaches the channel FIFOs asynchronously. The keep stops
+  // synthesis from merging the copies.
+  localparam int RESET_REGISTERS  = 0;
+  localparam int RESET_INGRESS    = 1;
+  localparam int RESET_TRANSPORT  = 2;
+  localparam int RESET_REGIONS    = 3;
+  localparam int RESET_SEQUENCER  = 4;
+  localparam int RESET_JOBS       = 5;
+  localparam int RESET_READS      = 6;
+  localparam int RESET_RESPONSES  = 7;
+  localparam int RESET_EGRESS     = 8;
+  localparam int RESET_COPIES     = 9;
 
-  (* keep *)
-  always_ff @(posedge clk) lane_rst <= rst;
+  localparam int POWER_FAIL_SEQUENCER = 0;
+  localparam int POWER_FAIL_JOBS      = 1;
+  localparam int POWER_FAIL_READS     = 2;
+  localparam int POWER_FAIL_CHANNEL   = 3;
+  localparam int POWER_FAIL_RESPONSES = 4;
+  localparam int POWER_FAIL_EGRESS    = 5;
+  localparam int POWER_FAIL_COPIES    = 6;
+
+  logic [RESET_COPIES-1:0]      lane_rst;
+  logic [POWER_FAIL_COPIES-1:0] power_fail_copy;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : reset_copies
+    (* keep *)
+    always_ff @(posedge clk) lane_rst[copy] <= rst;
+  end
+
+  for (genvar copy = 0; copy < POWER_FAIL_COPIES; copy++) begin : power_fail_copies
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst) power_fail_copy[copy] <= 1'b0;
+      else     power_fail_copy[copy] <= power_fail_latched;
+  end
 
   // --------------------------------------------------------------------------
   // Lane addresses and status
@@ -98,7 +130,7 @@ module lane_core
 
   lane_registers registers (
     .clk                         (clk),
-    .rst                         (lane_rst),
+    .rst                         (lane_rst[RESET_REGISTERS]),
     .register_valid              (register_valid),
     .register_ready              (register_ready),
     .register_request            (register_request),
@@ -126,18 +158,30 @@ module lane_core
   // --------------------------------------------------------------------------
   // Lane reset handshake
   // --------------------------------------------------------------------------
-  // The clear pulse reaches each large unit from a copy of its own
+  // The clear pulse, the stop and the failed lane reach each unit that uses
+  // them from copies of their own
   localparam int CLEAR_TRANSPORT = 0;
   localparam int CLEAR_REGIONS   = 1;
   localparam int CLEAR_SEQUENCER = 2;
   localparam int CLEAR_READS     = 3;
   localparam int CLEAR_RESPONSES = 4;
   localparam int CLEAR_EGRESS    = 5;
-  localparam int CLEAR_COPIES    = 6;
+  localparam int CLEAR_JOBS      = 6;
+  localparam int CLEAR_COPIES    = 7;
 
-  logic                    lane_stop;
-  logic                    lane_clear;
-  logic [CLEAR_COPIES-1:0] lane_clear_copy;
+  localparam int STOP_SEQUENCER  = 0;
+  localparam int STOP_JOBS       = 1;
+  localparam int STOP_READS      = 2;
+  localparam int STOP_RESPONSES  = 3;
+  localparam int STOP_EGRESS     = 4;
+  localparam int STOP_COPIES     = 5;
+
+  localparam int FAILED_SEQUENCER = 0;
+  localparam int FAILED_COPIES    = 1;
+
+  logic [CLEAR_COPIES-1:0]  lane_clear_copy;
+  logic [STOP_COPIES-1:0]   lane_stop_copy;
+  logic [FAILED_COPIES-1:0] lane_failed_copy;
   logic clear_request;
   logic channel_idle;
   logic link_ack;
@@ -147,14 +191,20 @@ module lane_core
   logic sequencer_clear_busy;
   logic read_idle;
 
-  lane_control #(.CLEAR_COPIES(CLEAR_COPIES)) control (
+  lane_control #(
+    .CLEAR_COPIES  (CLEAR_COPIES),
+    .STOP_COPIES   (STOP_COPIES),
+    .FAILED_COPIES (FAILED_COPIES)
+  ) control (
     .clk                 (clk),
     .rst                 (rst),
     .lane_reset_request  (lane_reset_request),
     .lane_reset_busy     (lane_reset_busy),
-    .lane_stop           (lane_stop),
-    .lane_clear          (lane_clear),
+    .lane_stop           (),
+    .lane_clear          (),
     .lane_clear_copy     (lane_clear_copy),
+    .lane_stop_copy      (lane_stop_copy),
+    .lane_failed_copy    (lane_failed_copy),
     .clear_busy          (transport_clear_busy | sequencer_clear_busy),
     .lane_failed         (lane_failed),
     .clear_request       (clear_request),
@@ -180,13 +230,30 @@ module lane_core
   logic                        arp_vlan_present;
   logic [15:0]                 arp_vlan_tci;
   logic                        count_tx_arp;
+  frame_beat_t                 ingress_beat;
+  logic                        ingress_valid;
+  logic                        ingress_ready;
+
+  // The beat is registered again beside the parser, whose packet checks
+  // start on it, so the route from the MAC's stage is a path of its own
+  stream_register #(.WIDTH($bits(frame_beat_t))) ingress_stage (
+    .clk        (clk),
+    .rst        (lane_rst[RESET_INGRESS]),
+    .clear      (1'b0),
+    .in_data    (rx_beat),
+    .in_valid   (rx_valid),
+    .in_ready   (rx_ready),
+    .out_data   (ingress_beat),
+    .out_valid  (ingress_valid),
+    .out_ready  (ingress_ready)
+  );
 
   roce_rx ingress (
     .clk               (clk),
-    .rst               (lane_rst),
-    .frame_beat        (rx_beat),
-    .frame_valid       (rx_valid),
-    .frame_ready       (rx_ready),
+    .rst               (lane_rst[RESET_INGRESS]),
+    .frame_beat        (ingress_beat),
+    .frame_valid       (ingress_valid),
+    .frame_ready       (ingress_ready),
     .request           (request),
     .request_valid     (request_valid),
     .request_ready     (request_ready),
@@ -227,7 +294,7 @@ module lane_core
 
   transport transport (
     .clk                  (clk),
-    .rst                  (lane_rst),
+    .rst                  (lane_rst[RESET_TRANSPORT]),
     .request              (request),
     .request_valid        (request_valid),
     .request_ready        (request_ready),
@@ -257,7 +324,7 @@ module lane_core
 
   region_table regions (
     .clk                  (clk),
-    .rst                  (lane_rst),
+    .rst                  (lane_rst[RESET_REGIONS]),
     .command_in           (transport_command),
     .command_in_valid     (transport_command_valid),
     .command_in_ready     (transport_command_ready),
@@ -307,11 +374,11 @@ module lane_core
 
   // A failed lane drops every request until its lane reset, as a stopped
   // lane does (beadwork-rnic Specification, section 13.3)
-  assign sequencer_stop = lane_stop || lane_failed;
+  assign sequencer_stop = lane_stop_copy[STOP_SEQUENCER] || lane_failed_copy[FAILED_SEQUENCER];
 
   lane_sequencer sequencer (
     .clk                    (clk),
-    .rst                    (lane_rst),
+    .rst                    (lane_rst[RESET_SEQUENCER]),
     .command_valid          (checked_command_valid),
     .command_ready          (checked_command_ready),
     .command                (checked_command),
@@ -344,10 +411,10 @@ module lane_core
     .atomic_fill_ready      (atomic_fill_ready),
     .atomic_fill_slot       (atomic_fill_slot),
     .atomic_fill_value      (atomic_fill_value),
-    .power_fail_latched     (power_fail_latched),
+    .power_fail_latched     (power_fail_copy[POWER_FAIL_SEQUENCER]),
     .lane_stop              (sequencer_stop),
     .lane_clear             (lane_clear_copy[CLEAR_SEQUENCER]),
-    .lane_failed            (lane_failed),
+    .lane_failed            (lane_failed_copy[FAILED_SEQUENCER]),
     .clear_busy             (sequencer_clear_busy),
     .count_write_executed   (statistics_event[9]),
     .count_flush_executed   (statistics_event[10]),
@@ -374,15 +441,24 @@ module lane_core
   read_job_t                 job_queue [JOB_QUEUE_DEPTH];
   logic [RESPONSE_BITS:0]    job_queue_head;
   logic [RESPONSE_BITS:0]    job_queue_tail;
-  logic                      job_queue_full;
+  logic [RESPONSE_BITS:0]    job_queue_head_next;
+  logic [RESPONSE_BITS:0]    job_queue_tail_next;
+  logic                      job_queue_present;
+  logic                      job_queue_room;
+  logic                      job_queue_clear;
   read_job_t                 engine_job;
   logic                      engine_job_valid;
   logic                      engine_job_ready;
 
-  assign job_queue_full   = job_queue_tail - job_queue_head == (RESPONSE_BITS + 1)'(JOB_QUEUE_DEPTH);
-  assign read_job_ready   = !lane_rst && !lane_clear && !job_queue_full;
-  assign engine_job       = job_queue[job_queue_head[RESPONSE_BITS-1:0]];
-  assign engine_job_valid = job_queue_head != job_queue_tail && !power_fail_latched && !lane_stop;
+  // Both flags are registered from the next pointers, so the sequencer's
+  // command and response handshakes and the read engine's job handshake see
+  // flops only
+  assign job_queue_clear     = lane_rst[RESET_JOBS] || lane_clear_copy[CLEAR_JOBS];
+  assign read_job_ready      = job_queue_room && !job_queue_clear;
+  assign engine_job          = job_queue[job_queue_head[RESPONSE_BITS-1:0]];
+  assign engine_job_valid    = job_queue_present && !power_fail_copy[POWER_FAIL_JOBS] && !lane_stop_copy[STOP_JOBS];
+  assign job_queue_tail_next = job_queue_tail + (RESPONSE_BITS + 1)'(read_job_valid && read_job_ready);
+  assign job_queue_head_next = job_queue_head + (RESPONSE_BITS + 1)'(engine_job_valid && engine_job_ready);
 
   always_ff @(posedge clk)
     if (read_job_valid && read_job_ready) job_queue[job_queue_tail[RESPONSE_BITS-1:0]] <= read_job;
@@ -391,18 +467,22 @@ module lane_core
   // at line rate. Its wait sequence turns stale only after 2^23 later writes,
   // about 5.8 s, so the engine still finds it reached.
   always_ff @(posedge clk) begin
-    if (lane_rst || lane_clear) begin
-      job_queue_head <= '0;
-      job_queue_tail <= '0;
+    if (job_queue_clear) begin
+      job_queue_head    <= '0;
+      job_queue_tail    <= '0;
+      job_queue_present <= 1'b0;
+      job_queue_room    <= 1'b1;
     end else begin
-      job_queue_tail <= job_queue_tail + (RESPONSE_BITS + 1)'(read_job_valid && read_job_ready);
-      job_queue_head <= job_queue_head + (RESPONSE_BITS + 1)'(engine_job_valid && engine_job_ready);
+      job_queue_tail    <= job_queue_tail_next;
+      job_queue_head    <= job_queue_head_next;
+      job_queue_present <= job_queue_tail_next != job_queue_head_next;
+      job_queue_room    <= job_queue_tail_next - job_queue_head_next != (RESPONSE_BITS + 1)'(JOB_QUEUE_DEPTH);
     end
   end
 
 `ifdef VERILATOR
-  job_queue_room: assert property (
-    @(posedge clk) disable iff (lane_rst || lane_clear) !job_queue_full
+  job_queue_never_full: assert property (
+    @(posedge clk) disable iff (job_queue_clear) job_queue_room
   ) else $error("%m: READ job queue full, a READ without a response entry");
 `endif
 
@@ -430,7 +510,7 @@ module lane_core
 
   read_engine reads (
     .clk                 (clk),
-    .rst                 (lane_rst),
+    .rst                 (lane_rst[RESET_READS]),
     .read_job            (engine_job),
     .read_job_valid      (engine_job_valid),
     .read_job_ready      (engine_job_ready),
@@ -454,8 +534,8 @@ module lane_core
     .read_payload_valid  (read_payload_valid),
     .read_payload_ready  (read_payload_ready),
     .read_idle           (read_idle),
-    .power_fail_latched  (power_fail_latched),
-    .lane_stop           (lane_stop),
+    .power_fail_latched  (power_fail_copy[POWER_FAIL_READS]),
+    .lane_stop           (lane_stop_copy[STOP_READS]),
     .lane_clear          (lane_clear_copy[CLEAR_READS])
   );
 
@@ -490,7 +570,7 @@ module lane_core
     .atomic_result_ready     (atomic_result_ready),
     .visible_seq             (visible_seq),
     .retired_seq             (retired_seq),
-    .power_fail_latched      (power_fail_latched),
+    .power_fail_latched      (power_fail_copy[POWER_FAIL_CHANNEL]),
     .clear_request           (clear_request),
     .lane_failed             (lane_failed),
     .channel_idle            (channel_idle),
@@ -532,7 +612,7 @@ module lane_core
 
   response_queue responses (
     .clk                 (clk),
-    .rst                 (lane_rst),
+    .rst                 (lane_rst[RESET_RESPONSES]),
     .response            (response),
     .response_valid      (response_valid),
     .response_ready      (response_ready),
@@ -559,8 +639,8 @@ module lane_core
     .egress_remote       (queued_remote),
     .egress_valid        (queued_valid),
     .egress_ready        (queued_ready),
-    .power_fail_latched  (power_fail_latched),
-    .lane_stop           (lane_stop),
+    .power_fail_latched  (power_fail_copy[POWER_FAIL_RESPONSES]),
+    .lane_stop           (lane_stop_copy[STOP_RESPONSES]),
     .lane_clear          (lane_clear_copy[CLEAR_RESPONSES])
   );
 
@@ -569,7 +649,7 @@ module lane_core
   // lane clear discards it, as the queue does with its own entries.
   stream_register #(.WIDTH($bits(response_t) + $bits(remote_t))) egress_stage (
     .clk        (clk),
-    .rst        (lane_rst),
+    .rst        (lane_rst[RESET_EGRESS]),
     .clear      (lane_clear_copy[CLEAR_EGRESS]),
     .in_data    ({queued_response, queued_remote}),
     .in_valid   (queued_valid),
@@ -579,11 +659,11 @@ module lane_core
     .out_ready  (egress_ready && egress_valid)
   );
 
-  assign egress_valid = staged_valid && !power_fail_latched && !lane_stop;
+  assign egress_valid = staged_valid && !power_fail_copy[POWER_FAIL_EGRESS] && !lane_stop_copy[STOP_EGRESS];
 
   roce_tx egress (
     .clk               (clk),
-    .rst               (lane_rst),
+    .rst               (lane_rst[RESET_EGRESS]),
     .clear             (lane_clear_copy[CLEAR_EGRESS]),
     .response          (egress_response),
     .remote            (egress_remote),

@@ -21,7 +21,8 @@
   dut.core.lanes[n].lane.register_ready,               dut.core.lanes[n].lane.register_read_valid, \
   dut.core.lanes[n].lane.flush_wait_valid, \
   dut.core.lanes[n].lane.probe_dispatch_valid,         dut.core.lanes[n].lane.probe_append_valid, \
-  dut.core.lanes[n].lane.lane_stop,                    dut.core.lanes[n].lane.lane_clear, \
+  dut.core.lanes[n].lane.lane_stop_copy,               dut.core.lanes[n].lane.lane_clear_copy, \
+  dut.core.lanes[n].lane.lane_failed_copy,             dut.core.lanes[n].lane.power_fail_copy, \
   dut.core.lanes[n].lane.clear_request, \
   dut.core.lanes[n].lane.lane_reset_busy,              dut.core.lanes[n].lane.lane_failed, \
   dut.core.lanes[n].lane.sram_chip_enable_n,           dut.core.lanes[n].lane.sram_write_enable_n, \
@@ -29,4 +30,4 @@
   dut.core.lanes[n].lane.sram_clock_enable_n,          dut.core.lanes[n].lane.sram_sleep, \
   dut.core.lanes[n].lane.sram_byte_write_n,            dut.core.lanes[n].lane.sram_dq_drive
 
-wire [2*47-1:0] lane_controls = {`FOUR_STATE_LANE(1), `FOUR_STATE_LANE(0)};
+wire [2*64-1:0] lane_controls = {`FOUR_STATE_LANE(1), `FOUR_STATE_LANE(0)};
