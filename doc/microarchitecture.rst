@@ -152,7 +152,12 @@ when the answer is a live sequence, places the flush in the pending-flush
 table. For every command that responds it enqueues a ``response_t``. When the
 power-fail latch is set it stops taking commands.
 
-``range_tracker`` serves one request at a time on this interface.
+``range_tracker`` serves one request at a time on this interface. The
+sequencer hands each request to a register in front of the tracker, whose
+full flag is the sequencer's ready, and the tracker takes its request from
+that register. Neither side's acceptance then depends on the other's state.
+A request waits in the register while the tracker finishes the one before,
+so the tracker accepts it one cycle after the handoff at the earliest.
 
 ===================== ===== =============================================
 Port                  Dir   Meaning

@@ -67,7 +67,7 @@ WRITE MIDDLE 272  271    12         11        258  308.4 4        19
 WRITE LAST   17   16     12         11        3    2.4   4        19
 WRITE ONLY   21   20     12         11        3    2.4   4        19
 zero length  20   19     12         4         1    0     4        19
-FLUSH        21   20     12         11        1    0     4        19
+FLUSH        21   20     12         12        1    0     4        19
 READ REQUEST 20   19     12         4         1    0     4        19 or more
 COMPARE SWAP 23   22     12         11        5    12.0  4        21
 ATOMIC WRITE 22   21     12         11        3    12.0  4        19
@@ -75,14 +75,22 @@ Mark         D    M      D          D         D, A D, A  D        M
 ============ ==== ====== ========== ========= ==== ===== ======== ==========
 
 The MAC FIFO reads one word per cycle with one idle cycle per frame
-(beadwork-rnic Ethernet MAC, section 3.2). The parser takes one beat per
-cycle, and minimum frames passed back to back at 17.2 cycles each in
-``make roce-test``. The transport takes a request every 12 cycles with the
+(beadwork-rnic Ethernet MAC, section 3.2). The beat passes two register
+stages on its way to the parser, which add two cycles of latency and pass
+one beat per cycle. The parser takes one beat per cycle, and minimum frames
+passed back to back at 17.2 cycles each in ``make roce-test``. The transport takes a request every 12 cycles with the
 region check, or 13 after a refusal (beadwork-rnic Transport, Region Check
 and Responses, section 5). The range tracker answers 11 cycles after it
 accepts a request and takes one every 11 cycles, and a command that needs no
 tracker spends four cycles in the sequencer (beadwork-rnic Range Tracker,
-Flushes and Sequencer, sections 3.3 and 5.5). A forced scrub step adds 11
+Flushes and Sequencer, sections 3.3 and 5.5). The sequencer hands every
+tracker request to a register in front of the tracker, which accepts it one
+cycle later at the earliest (section 5.10 of that document). An update
+waits there while the sequencer goes on, so a WRITE still costs the 11
+cycles of the tracker, 11.16 per single-word WRITE over 2,000 WRITEs in
+``make sequencer-test``, against 11.17 before. A FLUSH waits for its query
+and spends 12. Single-word WRITEs alternating with FLUSHes that miss take
+14.57 cycles per command, against 14.07 before. A forced scrub step adds 11
 cycles per 64 requests. The copy takes one cycle for its header and one per
 data word, up to 257 words for 1,024 bytes at an unaligned address
 (beadwork-rnic SRAM Channel, section 4.1), and an atomic is allocated up to
@@ -97,7 +105,8 @@ Every stage fits within the core cycles of its request with a wide margin.
 The tightest core stages are the parser and the egress, which take 16 and
 19 of the 61.9 cycles of a WRITE LAST, and the transport and the tracker
 take 12 and 11. The tracker therefore merges or allocates each write more
-than five times faster than the smallest write frame arrives. After a hold,
+than five times faster than the smallest write frame arrives, and a FLUSH
+takes 12 of the 73.4 cycles of its frame. After a hold,
 such as an atomic waiting behind a FLUSH, requests queue in the receive FIFO
 and then pass at one per 16 to 22 cycles, so the backlog drains at about
 three times line rate. The design targets of the transport and the
@@ -172,7 +181,7 @@ Step                                                     Worst case Mark
 ======================================================== ========== ====
 Synchronizer, 64-cycle filter and latch, with a          0.744 µs   D
 metastable first flop (beadwork-rnic Management, section 9.1)
-Stop of dispatch, drain marker, in the latch cycle       0.011 µs   D
+Stop of dispatch, drain marker, one cycle after latch    0.011 µs   D
 READ pair fetch in progress when the channel sees the    0.053 µs   D
 latch, 8 SRAM cycles
 The 2,048 credited SRAM cycles at 150 MHz                13.653 µs  D
@@ -184,7 +193,16 @@ Margin                                                   5.339 µs   D
 ======================================================== ========== ====
 
 With the 1.0 µs allowed for the input in place of the 0.744 µs derived,
-the total is 14.91 µs and the margin 5.09 µs. The bound rests on the
+the total is 14.91 µs and the margin 5.09 µs. The sequencer, the channel,
+the response queue, the egress stage, the read engine, the READ job queue
+and the MAC transmitter each take the latch from a register of their own,
+loaded in the same cycle, one core cycle after the management block sets
+the latch, as the one lane register did before. The units therefore stop in
+the same cycle as before and no cycle is added to the bound. Because the
+transmitter's register is loaded in the same cycle as those of the response
+queue and the egress stage, a response that the egress takes before that
+cycle is discarded by the MAC, and none is taken from it on, so no response
+frame starts after the latch reaches the transmitter. The bound rests on the
 supervisor holding its input low for at least 10 µs (assumed), on the rule
 that every SRAM cycle of a write uses one credit with no idle cycle between
 write entries, and on an atomic's 32 credits covering its whole channel

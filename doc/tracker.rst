@@ -512,9 +512,8 @@ behind a pending FLUSH is held in the same way and dropped at the stop, with
 a release only when it occupies ring words. A FLUSH, a READ waiting for the
 read engine and a duplicate atomic in its lookup are abandoned at once under
 either condition, and a query or lookup already started finishes without
-effect. A response that is not owed is withdrawn, but one offered in the
-cycle before the condition rose can still be enqueued in its first cycle
-(section 5.9).
+effect. A response that is not owed is withdrawn from the first cycle of
+either condition (section 5.9).
 
 A WRITE takes its credits and its sequence number in the cycle in which the
 front end takes its copy record, and both units see the same
@@ -547,15 +546,18 @@ also abandons a release.
 5.5 Rate
 --------
 
-A single-word WRITE spends three cycles in the sequencer when the tracker
-is free, and the tracker takes one request every 11 cycles. A forced scrub
-step adds 11 cycles per 64 requests, because back-to-back requests leave
-the scrubber no idle cycle. The sequencer therefore sustains one
-single-word WRITE per 11.17 cycles, measured over 2,000 WRITEs, against the
-target of one per 20 cycles and a smallest WRITE frame every 61.9 cycles.
-Alternating single-word WRITEs and FLUSHes that miss take 13.6 cycles per
-command. The registered response offer of section 5.9 adds one cycle to
-each command that waits for its response, which a WRITE does not.
+A single-word WRITE spends four cycles in the sequencer, and the tracker
+takes one request every 11 cycles. The update waits in the request register
+of section 5.10 while the tracker is busy, so the sequencer goes on with the
+next command and the tracker sets the rate. A forced scrub step adds 11
+cycles per 64 requests, because back-to-back requests leave the scrubber no
+idle cycle. The sequencer therefore sustains one single-word WRITE per 11.16
+cycles, measured over 2,000 WRITEs, against the target of one per 20 cycles
+and a smallest WRITE frame every 61.9 cycles. Alternating single-word WRITEs
+and FLUSHes that miss take 14.57 cycles per command, against 14.07 before
+the request register, because a FLUSH's query reaches the tracker one cycle
+after its handoff. The registered response offer of section 5.9 adds one
+cycle to each command that waits for its response, which a WRITE does not.
 
 5.6 READ jobs
 -------------
@@ -670,23 +672,56 @@ request at a time.
 5.9 Response offer
 ------------------
 
-The response entry is offered from registers. The sequencer loads the
-record, ``response_pending``, ``response_wait`` and the choice of
-``response_wait_slot`` into the offer register in one cycle, and
-``response_valid`` is the register's output from the next cycle. This keeps
-the flush table's free-slot logic, the tracker and the stop inputs off the
-push path of the response queue, which limited the core clock to 81 MHz in
-the full-device run. Two terms remain after the register, ``rst`` and, for a
-READ, ``read_job_ready``. ``response_wait_slot`` of a new atomic is
+The response entry is offered from registers. The offer register follows
+the record, ``response_pending``, ``response_wait`` and the choice of
+``response_wait_slot`` of the command in every cycle without an offer and
+holds them once ``response_valid``, the register's output, is high. The
+decision to offer therefore drives ``response_valid`` alone and not the
+enables of the record. This keeps the flush table's free-slot logic and the
+tracker off the push path of the response queue, which limited the core
+clock to 81 MHz in the full-device run. Three terms remain after the
+register, ``rst``, the latch and the stop for an offer that is not owed,
+and ``read_job_ready`` for a READ. In the lane all of them are registers, so
+the queue's push sees flops only. ``response_wait_slot`` of a new atomic is
 ``response_slot`` itself, selected by a register.
 
-An offer that is not owed is withdrawn at the end of the first cycle in
-which the latch or the stop is high. An offer made in the cycle before can
-therefore still be enqueued in that first cycle. The response queue sends
-no response while either is high and discards every entry at the clear, so
-nothing of it leaves the lane. A pending FLUSH is offered only while the
-flush table has a free slot, and since only the sequencer inserts, the slot
-is still free when the entry is taken. A Verilator assertion checks this.
+An offer that is not owed is gated by the latch and the stop from the first
+cycle in which either is high, and withdrawn at the end of it. The response
+queue sends no response while either is high and discards every entry at
+the clear, so nothing of an owed response leaves the lane either. A pending
+FLUSH is offered only while the flush table has a free slot, and since only
+the sequencer inserts, the slot is still free when the entry is taken. A
+Verilator assertion checks this.
+
+5.10 Tracker requests
+---------------------
+
+The sequencer hands each tracker request, update or query, to a register in
+front of the tracker, and the tracker takes it from there. The register's
+full flag is the sequencer's ready, so the handoff depends on flops of the
+sequencer only, and the tracker's acceptance depends on its own state and
+the full flag only. An update is handed over in the first cycle of the
+update step when the register is empty, and a query in its query step. The
+register holds one request, so a request handed over while the tracker
+serves the one before waits there, and the tracker serves them in handoff
+order. A query handed over after an update is therefore answered after the
+update has written back.
+
+The tracker gives ``done`` for updates too, and the done of an update ahead
+of a query can come while the sequencer waits for the query. The sequencer
+records the operation of the request that the tracker accepts and takes a
+``done`` as the query's answer only when that operation is a query. A query
+abandoned at a stop finishes in the tracker without effect, and no later
+query is handed over before the clear has ended, because every command
+during the stop is dropped and the tracker's sweep starts only after the
+request in progress has finished. ``lane_clear`` and a reset empty the
+register. A request that the tracker accepts in the cycle of the clear is
+finished and then swept with the other entries.
+
+The register adds one cycle between the handoff and the tracker's
+acceptance. A query's answer therefore comes 12 cycles after its handoff
+when the tracker is free. An update costs the sequencer nothing, because it
+leaves the update step in the cycle of the handoff.
 
 6 Result Cache
 ==============
@@ -776,10 +811,12 @@ scrub read and write-back, cancelled by  scrub step on the request schedule, can
 a request in between                     request accepted in cycles 1 to 9, with no request
                                          accepted in cycle 10. A request from cycle 11 reads
                                          after the step's write-back.
-dispatch and tracker update in one cycle update accepted one or more cycles after dispatch. No
-                                         command is taken and no query issued before the update
-                                         is accepted, so no query sees the gap, and a scrub step
-                                         in the gap frees only entries that have retired.
+dispatch and tracker update in one cycle update handed to the request register one or more
+                                         cycles after dispatch and accepted from it later. No
+                                         command is taken before the handoff, and the register
+                                         passes requests in order, so no query is accepted in
+                                         the gap, and a scrub step in the gap frees only entries
+                                         that have retired.
 atomic dispatched in a cycle with no     hold registered, one cycle late. It only clears while the
 FLUSH pending                            atomic waits, and a FLUSH inserted in cycle t is seen
                                          from cycle t + 2, the first in which an atomic taken
@@ -834,7 +871,7 @@ dropped command, a copy record during a stop or a power fail, any dispatch
 record under a power fail without a lane stop, ``command_ready`` high under
 the latch alone, in the cycle of ``lane_clear`` or with ``read_job_ready``
 low, ``command_ready`` low in an idle, stopped sequencer, and a response
-that is not owed from the second cycle of a stop.
+that is not owed from the first cycle of a stop.
 
 For READs and atomics the checker rejects a READ job that does not move
 with its response entry or carries a wrong field or ``wait_seq``, an atomic
@@ -893,6 +930,9 @@ Case                      Checks
                           atomics and READs in flight
 ``atomic_random``         3,000 commands with READs, atomics and retries, with stalls on every
                           interface including results, fills and jobs
+``stop_offer``            a duplicate ACK, a FLUSH answer and a READ offered while the response
+                          queue is held off, the queue ready in the first cycle of the latch or the
+                          stop, and no offer taken then or later
 ========================= ==========================================================================
 
 The results on the final RTL are listed below. Each planted fault was run
@@ -902,7 +942,7 @@ on a modified copy of the source, and the source was not changed.
 Run                                          Result                             Command
 ============================================ ================================== =======================
 flush-table testbench                        38,576 passed, 0 failed            ``make sequencer-test``
-sequencer testbench, 22 cases                2,340,477 passed, 0 failed         ``make sequencer-test``
+sequencer testbench, 23 cases                2,052,265 passed, 0 failed         ``make sequencer-test``
 range tracker testbench, 13 cases            13 passed, 0 failed                ``make tracker-test``
 flush table with an unsigned compare         38,536 passed, 31 failed, exit 1   modified copy
 sequencer that holds during a lane stop      every one of six cases fails,      modified copy
@@ -916,7 +956,8 @@ cache lookup from the oldest entry           ``read_atomic`` 68 failed          
 no copy of a result into an offered retry    ``atomic_random`` seeds 3, 4 and 6 modified copy
                                              5, 2 and 1 failed, seeds 1, 2 and
                                              5 0 failed
-offer not gated by the latch and the stop    0 failed in ``power_fail``,        modified copy
+offer not gated by the latch and the stop    ``stop_offer`` 10 failed, 0 failed modified copy
+                                             before in ``power_fail``,
                                              ``power_fail_reset``,
                                              ``stop_arrivals`` and
                                              ``atomic_stop``
@@ -935,12 +976,13 @@ is high, as an earlier version did, failed ``failed_lane``, ``power_fail``,
 ``atomic_stop``, each first with ``command_ready`` low in an idle, stopped
 sequencer.
 
-The last planted fault is not caught. An offer made in the cycle before the
-latch or the stop rises is rare in these cases, so a sequencer that enqueues
-it in the first cycle of the stop passes. The copy of a result into a retry
-whose entry is already offered is reached in some seeds of
-``atomic_random`` only, and seed 1 does not reach it. Both are open points
-of this testbench.
+An offer standing when the latch or the stop rises is rare in the other
+cases, so the last planted fault passed them, and ``stop_offer`` was added
+to set it up on purpose. With the gate removed it failed in every one of its
+six runs, each first with a response taken with no command waiting for one.
+The copy of a result into a retry whose entry is already offered is reached
+in some seeds of ``atomic_random`` only, and seed 1 does not reach it. This
+is an open point of this testbench.
 
 9 Timing and Resources
 ======================

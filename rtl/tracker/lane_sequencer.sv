@@ -125,6 +125,9 @@ module lane_sequencer
   logic                      response_fire;
   logic                      track_valid;
   logic                      track_ready;
+  logic                      track_free;
+  logic                      track_handoff;
+  logic                      query_done;
   track_op_t                 track_op;
   logic [WORD_ADDR_BITS-1:0] track_first;
   logic [WORD_ADDR_BITS-1:0] track_last;
@@ -282,7 +285,7 @@ module lane_sequencer
         end
 
         STATE_UPDATE: begin
-          if ((!update_owed || track_ready) && (!ack_owed || response_fire) && (!reserve_owed || reserve_take))
+          if ((!update_owed || track_free) && (!ack_owed || response_fire) && (!reserve_owed || reserve_take))
             state <= STATE_IDLE;
         end
 
@@ -302,16 +305,16 @@ module lane_sequencer
         STATE_QUERY: begin
           if (stop)
             state <= STATE_IDLE;
-          else if (track_ready)
+          else if (track_free)
             state <= STATE_WAIT;
         end
 
         STATE_WAIT: begin
           if (stop)
             state <= STATE_IDLE;
-          else if (track_done && current.respond)
+          else if (query_done && current.respond)
             state <= STATE_ANSWER;
-          else if (track_done)
+          else if (query_done)
             state <= STATE_IDLE;
         end
 
@@ -347,7 +350,7 @@ module lane_sequencer
       ack_owed     <= current_atomic || current.respond;
       reserve_owed <= current_atomic;
     end else begin
-      if (track_valid && track_ready) update_owed  <= 1'b0;
+      if (track_handoff)              update_owed  <= 1'b0;
       if (response_fire)              ack_owed     <= 1'b0;
       if (reserve_take)               reserve_owed <= 1'b0;
     end
@@ -361,7 +364,7 @@ module lane_sequencer
     if (accept) begin
       query_hit   <= 1'b0;
       held_cycles <= 32'd1;
-    end else if (state == STATE_WAIT && track_done) begin
+    end else if (state == STATE_WAIT && query_done) begin
       query_hit    <= track_hit;
       query_target <= track_hit_seq;
       held_cycles  <= 32'd1;
@@ -460,16 +463,64 @@ module lane_sequencer
     end
   end
 
+  // The tracker takes its requests from this register, so neither its
+  // acceptance nor the enables behind it depend on the sequencer's state,
+  // and the sequencer sees the register's own full flag as its ready. A
+  // request waits here while the tracker finishes the one before, and the
+  // tracker serves them in order, so a query never overtakes an update.
+  logic                      track_held;
+  track_op_t                 track_held_op;
+  logic [QP_BITS-1:0]        track_held_qp;
+  logic [WORD_ADDR_BITS-1:0] track_held_first;
+  logic [WORD_ADDR_BITS-1:0] track_held_last;
+  logic [SEQ_BITS-1:0]       track_held_seq;
+  logic                      query_in_tracker;
+
+  assign track_free    = !track_held;
+  assign track_handoff = track_valid && track_free;
+
+  always_ff @(posedge clk) begin
+    if (rst || lane_clear)
+      track_held <= 1'b0;
+    else if (track_handoff)
+      track_held <= 1'b1;
+    else if (track_ready)
+      track_held <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_handoff) begin
+      track_held_op    <= track_op;
+      track_held_qp    <= current.request.qp;
+      track_held_first <= track_first;
+      track_held_last  <= track_last;
+      track_held_seq   <= write_seq;
+    end
+  end
+
+  // Updates also give done, and the one ahead of a query can end while
+  // the query waits, so the query's answer is told apart by its operation
+  always_ff @(posedge clk) begin
+    if (rst)
+      query_in_tracker <= 1'b0;
+    else if (track_held && track_ready)
+      query_in_tracker <= track_held_op == TRACK_QUERY;
+    else if (track_done)
+      query_in_tracker <= 1'b0;
+  end
+
+  assign query_done = track_done && query_in_tracker;
+
   range_tracker tracker (
     .clk           (clk),
     .rst           (rst),
-    .request_valid (track_valid),
+    .request_valid (track_held),
     .request_ready (track_ready),
-    .request_op    (track_op),
-    .request_qp    (current.request.qp),
-    .request_first (track_first),
-    .request_last  (track_last),
-    .request_seq   (write_seq),
+    .request_op    (track_held_op),
+    .request_qp    (track_held_qp),
+    .request_first (track_held_first),
+    .request_last  (track_held_last),
+    .request_seq   (track_held_seq),
     .done          (track_done),
     .hit           (track_hit),
     .hit_seq       (track_hit_seq),
@@ -495,6 +546,7 @@ module lane_sequencer
   logic [RESPONSE_BITS-1:0] flight_first;
   logic [RESPONSE_BITS-1:0] flight_next;
   logic [RESPONSE_BITS:0]   flight_count;
+  logic                     flight_any;
   logic [RESPONSE_BITS-1:0] atomic_slot;
 
   assign atomics_full = flight_count == (RESPONSE_BITS + 1)'(RESPONSE_SLOTS);
@@ -513,11 +565,17 @@ module lane_sequencer
       flight_first <= '0;
       flight_next  <= '0;
       flight_count <= '0;
+      flight_any   <= 1'b0;
     end else begin
       if (reserve_take) flight_next <= flight_next + 1'b1;
       if (result_take)  flight_first <= flight_first + 1'b1;
-      if (reserve_take && !result_take)      flight_count <= flight_count + 1'b1;
-      else if (result_take && !reserve_take) flight_count <= flight_count - 1'b1;
+      if (reserve_take && !result_take) begin
+        flight_count <= flight_count + 1'b1;
+        flight_any   <= 1'b1;
+      end else if (result_take && !reserve_take) begin
+        flight_count <= flight_count - 1'b1;
+        flight_any   <= flight_count != (RESPONSE_BITS + 1)'(1);
+      end
     end
   end
 
@@ -559,7 +617,7 @@ module lane_sequencer
   // --------------------------------------------------------------------------
   // A result is written into the cache and passed to the response queue in
   // the same cycle. The cache takes no lookup before the fill is written.
-  assign atomic_result_ready = !rst && !lane_clear && flight_count != '0 && !atomic_fill_valid && fill_ready;
+  assign atomic_result_ready = !rst && !lane_clear && flight_any && !atomic_fill_valid && fill_ready;
   assign result_take         = atomic_result_valid && atomic_result_ready;
 
   always_ff @(posedge clk) begin
@@ -614,9 +672,9 @@ module lane_sequencer
   // --------------------------------------------------------------------------
   // The response offer is registered, so the flush table and the tracker
   // reach the response queue only from flops. An offer that is not owed is
-  // gated by the latch and the stop inputs themselves, which are register
-  // outputs of their own units. A READ's offer waits for the read engine,
-  // and its job and response entry move together.
+  // gated by the latch and the stop inputs themselves, which the lane loads
+  // into registers of the sequencer's own. A READ's offer waits for the read
+  // engine, and its job and response entry move together.
   response_t offer_next;
   logic      offer_valid;
   logic      offer_load;
@@ -673,6 +731,9 @@ module lane_sequencer
       offer_valid <= 1'b0;
   end
 
+  // The record follows the command until an offer is made and then holds,
+  // so the load decision drives offer_valid alone and not the record's
+  // enables
   always_ff @(posedge clk) begin
     if (rst) begin
       response_pending <= 1'b0;
@@ -681,7 +742,7 @@ module lane_sequencer
       offer_wait_slot  <= '0;
       offer_owed       <= 1'b0;
       offer_read       <= 1'b0;
-    end else if (offer_load) begin
+    end else if (!offer_valid) begin
       response         <= offer_next;
       response_pending <= current_flush && query_hit;
       response_wait    <= current_atomic || (current_duplicate_atomic && duplicate_pending && !duplicate_filled);
@@ -742,6 +803,10 @@ module lane_sequencer
   // The registered comparison never takes more credits than are free
   credits_covered : assert property (@(posedge clk) disable iff (rst)
     credit_take |-> credits_available >= credit_count);
+
+  // The flag of the list of atomics follows its count
+  flight_flag : assert property (@(posedge clk) disable iff (rst)
+    flight_any == (flight_count != '0));
 `endif
 
   // --------------------------------------------------------------------------

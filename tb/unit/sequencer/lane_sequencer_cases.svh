@@ -614,6 +614,59 @@ task automatic case_reset();
 endtask
 
 // ----------------------------------------------------------------------------
+// Offer that is not owed at the first cycle of a stop
+// ----------------------------------------------------------------------------
+// A duplicate ACK, a FLUSH answer or a READ stands offered while the response
+// queue is held off, and the queue is ready exactly in the first cycle of
+// the latch or the stop. The offer must not be taken in that cycle or later.
+task automatic case_stop_offer();
+  command_t c;
+  int       index;
+  int       waited;
+
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int power_fail = 0; power_fail < 2; power_fail++) begin
+      hold_channel();
+      case (kind)
+        0: c = make_write(9, 64, 8, ACTION_DUPLICATE);
+        1: begin
+          c = make_write(9, 4096, 8);
+          c.respond = 1'b0;
+          send(c);
+          c = make_flush(9, 1024, 1025, PLACEMENT_PERSISTENT);
+        end
+        default: c = make_read(9, 64, 100);
+      endcase
+      response_block = 1'b1;
+      send(c);
+      wait_sent();
+      waited = 0;
+      while (!(dut.offer_valid && dut.state == 4'd6) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(waited < 1000, $sformatf("offer of kind %0d never made", kind));
+
+      // stop and a ready queue together, after the queue model has drawn,
+      // and the state 6 above is the sequencer's answer state
+      #1;
+      stop_lane(power_fail == 1);
+      response_ready = 1'b1;
+      @(negedge clk);
+      response_block = 1'b0;
+      idle(20);
+      index = find_psn(c.request.psn);
+      check(index >= 0 && !log[index].responded,
+            $sformatf("offer of kind %0d taken after the %s", kind, power_fail == 1 ? "latch" : "stop"));
+      lane_stop = 1'b1;
+      run_channel();
+      finish_handshake();
+      settle();
+    end
+  end
+endtask
+
+// ----------------------------------------------------------------------------
 // Scrub step racing an allocation
 // ----------------------------------------------------------------------------
 // A scrub step of a QP whose entries have all retired is followed, k cycles

@@ -395,6 +395,7 @@ module lane_sequencer_tb;
   } response_entry_t;
 
   response_entry_t responses [RESPONSE_SLOTS];
+  bit              response_block = 1'b0;
 
   function automatic void responses_reset();
     foreach (responses[n]) responses[n] = '{used: 1'b0, entry: -1, free_in: -1, waiting: 1'b0, wait_slot: -1};
@@ -413,7 +414,7 @@ module lane_sequencer_tb;
       end
     end
     response_slot  = free_slot < 0 ? '0 : RESPONSE_BITS'(free_slot);
-    response_ready = free_slot >= 0 && draw(100) >= response_stall;
+    response_ready = free_slot >= 0 && draw(100) >= response_stall && !response_block;
   end
 
   // --------------------------------------------------------------------------
@@ -554,8 +555,9 @@ module lane_sequencer_tb;
         if (index >= 0) check_response(index);
       end
 
-      // the sequencer serves one command at a time, the latest one taken
-      if (dut.tracker.request_valid && dut.tracker.request_ready)
+      // the sequencer serves one command at a time, the latest one taken,
+      // and hands its tracker request over in the command's own steps
+      if (dut.track_handoff)
         check(log.size() > 0 && !log[$].dropped, "tracker request for a dropped command");
 
       // command
@@ -961,6 +963,7 @@ module lane_sequencer_tb;
     sequence_delay     = 0;
     dispatch_stall     = 0;
     response_stall     = 0;
+    response_block     = 1'b0;
     result_enable      = 1'b1;
     result_stall       = 0;
     read_stall         = 0;
@@ -1052,7 +1055,7 @@ module lane_sequencer_tb;
                           "full_table", "failed_lane", "power_fail", "power_fail_dispatched",
                           "power_fail_reset", "lane_stop_clear", "stop_arrivals", "reset", "scrub_race",
                           "scrub_forced", "live_window", "rate", "random", "read_atomic", "atomic_stop",
-                          "atomic_random"};
+                          "atomic_random", "stop_offer"};
 
     if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
     if ($value$plusargs("case=%s", case_name)) names = '{case_name};
@@ -1087,6 +1090,7 @@ module lane_sequencer_tb;
         "read_atomic":           case_read_atomic();
         "atomic_stop":           case_atomic_stop();
         "atomic_random":         case_atomic_random();
+        "stop_offer":            case_stop_offer();
         default:                 check(1'b0, $sformatf("unknown case %s", case_name));
       endcase
       settle();
