@@ -349,11 +349,14 @@ The table holds 16 slots in registers. A slot holds the response queue
 index, the target, the placement and a wait counter. The response queue
 entry carries the QP, so the table keeps none. An insertion is registered
 and written into the lowest free slot in the next cycle. The free slot is
-found in advance from the slots that stay after each cycle's report, which
-keeps the slot search and the slot enables off the path from
-``insert_valid``. ``insert_ready`` is low when all 16 slots are in use, and
-also in the cycle after an insertion, whose slot is then already promised.
-``pending`` includes a FLUSH in the insertion register.
+found in advance from the slots in use in each cycle, which keeps the slot
+search and the slot enables off the path from ``insert_valid``. A slot
+reported in a cycle still counts as in use in that cycle's search and is
+found free one cycle later, so the choice of the report and the free-slot
+search never follow each other in one cycle. ``insert_ready`` is low when
+all 16 slots were in use in the cycle before, counting a slot reported in
+that cycle, and also in the cycle after an insertion, whose slot is then
+already promised. ``pending`` includes a FLUSH in the insertion register.
 
 In every cycle each slot compares its reference with its target in serial
 order, the retired sequence for persistence and the visible sequence for
@@ -941,7 +944,7 @@ on a modified copy of the source, and the source was not changed.
 ============================================ ================================== =======================
 Run                                          Result                             Command
 ============================================ ================================== =======================
-flush-table testbench                        38,576 passed, 0 failed            ``make sequencer-test``
+flush-table testbench                        41,156 passed, 0 failed            ``make sequencer-test``
 sequencer testbench, 23 cases                2,052,265 passed, 0 failed         ``make sequencer-test``
 range tracker testbench, 13 cases            13 passed, 0 failed                ``make tracker-test``
 flush table with an unsigned compare         38,536 passed, 31 failed, exit 1   modified copy
@@ -969,7 +972,7 @@ back-to-back requests were held for 90,816 cycles, which is 8,256 forced
 steps of 11 cycles. For the flush-table fault the serial comparison was
 replaced by an unsigned one, and the ``wrap`` case failed 31 checks with
 early completions. This fault was run before the READ and atomic work, and
-the flush table has not changed since. No planted fault was run against
+the flush table has changed since only in its free-slot search. No planted fault was run against
 ``scrub_race``. The sequencer that holds every command while ``lane_stop``
 is high, as an earlier version did, failed ``failed_lane``, ``power_fail``,
 ``power_fail_reset``, ``lane_stop_clear``, ``stop_arrivals`` and
@@ -991,32 +994,28 @@ Each unit was synthesized alone with Yosys (``synth_ecp5 -nowidelut``) and
 placed and routed with nextpnr-ecp5 out of context for the LFE5U-85F,
 speed grade 8, CABGA554, with the static placer and a 120 MHz target. The
 results on the final RTL are listed below. ``make tracker-ooc`` repeats
-seed 1 of both. The range tracker figures for seeds 2 and 3 are from the
-version before the READ and atomic work, whose tracker differs only in how
-the write data of the banks is assigned.
+seed 1 of both, and ``TRACKER_SEED`` chooses another seed.
 
 ========================= ====== ============ ========== ========== ========== ====== =========
 Unit                      Seed   Fmax (MHz)   LUT4       CCU2C      FF         EBR    DPR16X4
 ========================= ====== ============ ========== ========== ========== ====== =========
 ``range_tracker``         1      155.5        1,427      419        1,921      16     0
-``range_tracker``         2      149.9
-``range_tracker``         3      144.7
-``lane_sequencer``, all   1      135.5        4,134      954        4,406      22     36
+``range_tracker``         2      166.1
+``range_tracker``         3      147.9
+``lane_sequencer``, all   1      143.1        4,152      954        4,487      22     36
 four units
-``lane_sequencer``        2      136.6
-``lane_sequencer``        3      125.1
+``lane_sequencer``        2      133.9
+``lane_sequencer``        3      134.6
 ========================= ====== ============ ========== ========== ========== ====== =========
 
-The four units together place as 6,604 logic cells (TRELLIS_COMB, a CCU2C
-counting as two), 4,406 flip-flops and 22 of the 208 EBRs. The result cache
+The four units together place as 6,622 logic cells (TRELLIS_COMB, a CCU2C
+counting as two), 4,487 flip-flops and 22 of the 208 EBRs. The result cache
 takes the 6 EBRs of the beadwork-rnic Design Review, DR-6, against 2 in the
 customer's estimate for the atomic engine with its result cache. The
 distributed RAM holds the list of atomics in flight and the turns of the
-cache. On seeds 1 and 2 the slowest path lies in the flush table, from a
-slot's registered comparison through the choice of the lowest complete slot
-into the registered free slot. On seed 3 it runs from the write's word
-count through the credit comparison and ``dispatch_ready`` into the state
-register.
+cache. On seeds 1 and 3 the slowest path lies in the result cache, from the
+turn memory through the entry that a reservation takes back into the turn
+memory's write data. The path of seed 2 was not kept.
 
 The first version with READs and atomics gave 114.0 MHz on seed 1, with the
 slowest path from the flush table's slots through ``flushes_pending`` into
@@ -1029,6 +1028,17 @@ the table. A registered credit comparison was also tried and rejected,
 because the sequencer testbench lowers ``credits_available`` without a take
 and then caught dispatches of 6 to 169 words with no credit free.
 
-The timing fix of section 5.9 cannot be judged out of context, because its
-path ends in the response queue. It must be confirmed by the next full-device
-run.
+Before the request register of section 5.10 the sequencer reached 128.3 MHz
+on seed 1 (commit 3e62bf1), limited by the flush table, from a slot's
+registered comparison through the choice of the lowest complete slot into
+the registered free slot. The request register together with the free-slot
+search of section 4, which takes its slots from registers, gave 137.2 MHz,
+then limited by the flush table's free flag through the offer decision into
+the offer record. Letting the record follow
+the command until it is offered gave 140.0 MHz, limited by the count of
+atomics in flight through ``atomic_result_ready`` into the result cache,
+and a registered flag for that count gave the figure of the table.
+
+The timing fixes of sections 5.9 and 5.10 cannot be judged out of context,
+because their paths end in the response queue and run through the lane's
+control registers. They must be confirmed by the next full-device run.

@@ -48,6 +48,7 @@ module flush_table
   logic [FLUSH_SLOTS-1:0]   complete;
   logic [FLUSH_SLOTS-1:0]   valid_kept;
   logic [FLUSH_SLOTS-1:0]   valid_next;
+  logic [FLUSH_SLOTS-1:0]   valid_held;
   logic                     inserted;
   logic                     report;
 
@@ -84,14 +85,17 @@ module flush_table
     else if (lane_failed && pending) blocked <= 1'b1;
   end
 
-  // Slot valid and free slot
+  // Slot valid and free slot. The search ignores the slot reported in the
+  // same cycle, which is found free one cycle later, so the choice of the
+  // report and the search for a free slot never follow each other.
   assign valid_kept = slot_valid & ~report_one;
   assign valid_next = (rst || lane_clear) ? '0 : valid_kept | store_one;
+  assign valid_held = (rst || lane_clear) ? '0 : slot_valid | store_one;
 
   always_ff @(posedge clk) begin
     slot_valid <= valid_next;
-    free_one   <= lowest(~valid_next);
-    free_any   <= !(&valid_next);
+    free_one   <= lowest(~valid_held);
+    free_any   <= !(&valid_held);
     inserted   <= insert;
     incoming   <= insert;
   end

@@ -61,6 +61,7 @@ module flush_table_tb;
   // cycle t is written into its slot one cycle later and compares from cycle
   // t + 2. It is complete from the cycle after its comparison holds, is
   // chosen and freed in that cycle, and its report leaves two cycles later.
+  // A slot freed at an edge is offered to insertions from the next edge.
   typedef struct {
     bit          used;
     int          response;
@@ -120,6 +121,8 @@ module flush_table_tb;
   bit          report_due;
   bit          report_chosen;
   bit          inserted_last;
+  int          freed_now;
+  int          freed_last;
   slot_t       report_record;
   slot_t       chosen_record;
 
@@ -139,6 +142,7 @@ module flush_table_tb;
       report_due    = 1'b0;
       report_chosen = 1'b0;
       inserted_last = 1'b0;
+      freed_last    = -1;
     end else begin
       // report of the slot chosen two edges ago
       if (report_due) begin
@@ -160,8 +164,9 @@ module flush_table_tb;
       report_due    = report_chosen;
       report_record = chosen_record;
       check(pending == (used_count() != 0), "pending does not match the slots in use");
-      check(insert_ready == (!clear_now && !inserted_last && used_count() < FLUSH_SLOTS),
-            $sformatf("insert_ready %0d with %0d slots in use", insert_ready, used_count()));
+      check(insert_ready == (!clear_now && !inserted_last && used_count() + int'(freed_last >= 0) < FLUSH_SLOTS),
+            $sformatf("insert_ready %0d with %0d slots in use, %0d freed last cycle", insert_ready,
+                      used_count(), int'(freed_last >= 0)));
 
       // comparisons of this cycle
       foreach (slots[n]) begin
@@ -173,12 +178,14 @@ module flush_table_tb;
       // slot chosen and freed at this edge, reported two edges later
       blocked       = blocked || failed_now;
       report_chosen = 1'b0;
+      freed_now     = -1;
       if (!hold_now && !blocked && !clear_now) begin
         for (int n = 0; n < FLUSH_SLOTS; n++) begin
           if (slots[n].used && slots[n].reached_cycle >= 0 && slots[n].reached_cycle < cycle) begin
             report_chosen  = 1'b1;
             chosen_record  = slots[n];
             slots[n].used  = 1'b0;
+            freed_now      = n;
             break;
           end
         end
@@ -189,12 +196,14 @@ module flush_table_tb;
         blocked       = 1'b0;
         report_due    = 1'b0;
         report_chosen = 1'b0;
+        freed_now     = -1;
       end
 
       inserted_last = insert_now;
+      freed_last    = freed_now;
       if (insert_now) begin
         for (int n = 0; n < FLUSH_SLOTS; n++) begin
-          if (!slots[n].used) begin
+          if (!slots[n].used && n != freed_now) begin
             slots[n] = '{used:          1'b1,
                          response:      int'(insert_slot),
                          target:        insert_target,
