@@ -1028,8 +1028,9 @@ the table. A registered credit comparison was also tried and rejected,
 because the sequencer testbench lowers ``credits_available`` without a take
 and then caught dispatches of 6 to 169 words with no credit free.
 
-Before the request register of section 5.10 the sequencer reached 128.3 MHz
-on seed 1 (commit 3e62bf1), limited by the flush table, from a slot's
+Before the request register of section 5.10 the sequencer reached 128.3,
+119.2 and 122.1 MHz on seeds 1 to 3 (commit 3e62bf1), missing the target on
+seed 2. On seed 1 it was limited by the flush table, from a slot's
 registered comparison through the choice of the lowest complete slot into
 the registered free slot. The request register together with the free-slot
 search of section 4, which takes its slots from registers, gave 137.2 MHz,

@@ -66,12 +66,10 @@ module lane_core
   // Unit copies of the core reset and the power-fail latch
   // --------------------------------------------------------------------------
   // Each packet unit takes the reset and the latch from registers of its
-  // own, one core cycle after the domain reset or the management block's
-  // latch, so that no long control net sits in front of a unit's decisions.
-  // Every copy is loaded from the same source, so every unit sees the event
-  // in the same cycle. The lane control and the channel keep the domain
-  // reset, which reaches the channel FIFOs asynchronously. The keep stops
-  // synthesis from merging the copies.
+  // own, all loaded in the same cycle, so no long control net sits in front
+  // of its decisions. The keep stops synthesis from merging the copies. The
+  // lane control and the channel keep the domain reset, which reaches the
+  // channel FIFOs asynchronously.
   localparam int RESET_REGISTERS  = 0;
   localparam int RESET_INGRESS    = 1;
   localparam int RESET_TRANSPORT  = 2;
@@ -444,7 +442,7 @@ module lane_core
   logic [RESPONSE_BITS:0]    job_queue_head_next;
   logic [RESPONSE_BITS:0]    job_queue_tail_next;
   logic                      job_queue_present;
-  logic                      job_queue_room;
+  logic                      job_queue_full;
   logic                      job_queue_clear;
   read_job_t                 engine_job;
   logic                      engine_job_valid;
@@ -454,7 +452,7 @@ module lane_core
   // command and response handshakes and the read engine's job handshake see
   // flops only
   assign job_queue_clear     = lane_rst[RESET_JOBS] || lane_clear_copy[CLEAR_JOBS];
-  assign read_job_ready      = job_queue_room && !job_queue_clear;
+  assign read_job_ready      = !job_queue_full && !job_queue_clear;
   assign engine_job          = job_queue[job_queue_head[RESPONSE_BITS-1:0]];
   assign engine_job_valid    = job_queue_present && !power_fail_copy[POWER_FAIL_JOBS] && !lane_stop_copy[STOP_JOBS];
   assign job_queue_tail_next = job_queue_tail + (RESPONSE_BITS + 1)'(read_job_valid && read_job_ready);
@@ -471,18 +469,18 @@ module lane_core
       job_queue_head    <= '0;
       job_queue_tail    <= '0;
       job_queue_present <= 1'b0;
-      job_queue_room    <= 1'b1;
+      job_queue_full    <= 1'b0;
     end else begin
       job_queue_tail    <= job_queue_tail_next;
       job_queue_head    <= job_queue_head_next;
       job_queue_present <= job_queue_tail_next != job_queue_head_next;
-      job_queue_room    <= job_queue_tail_next - job_queue_head_next != (RESPONSE_BITS + 1)'(JOB_QUEUE_DEPTH);
+      job_queue_full    <= job_queue_tail_next - job_queue_head_next == (RESPONSE_BITS + 1)'(JOB_QUEUE_DEPTH);
     end
   end
 
 `ifdef VERILATOR
-  job_queue_never_full: assert property (
-    @(posedge clk) disable iff (job_queue_clear) job_queue_room
+  job_queue_room: assert property (
+    @(posedge clk) disable iff (job_queue_clear) !job_queue_full
   ) else $error("%m: READ job queue full, a READ without a response entry");
 `endif
 
