@@ -78,27 +78,28 @@ The MAC FIFO reads one word per cycle with one idle cycle per frame
 (beadwork-rnic Ethernet MAC, section 3.2). The beat passes two register
 stages on its way to the parser, which add two cycles of latency and pass
 one beat per cycle. The parser takes one beat per cycle, and minimum frames
-passed back to back at 17.2 cycles each in ``make roce-test``. The transport takes a request every 12 cycles with the
-region check, or 13 after a refusal (beadwork-rnic Transport, Region Check
-and Responses, section 5). The range tracker answers 11 cycles after it
-accepts a request and takes one every 11 cycles, and a command that needs no
-tracker spends four cycles in the sequencer (beadwork-rnic Range Tracker,
-Flushes and Sequencer, sections 3.3 and 5.5). The sequencer hands every
-tracker request to a register in front of the tracker, which accepts it one
-cycle later at the earliest (section 5.10 of that document). An update
-waits there while the sequencer goes on, so a WRITE still costs the 11
-cycles of the tracker, 11.16 per single-word WRITE over 2,000 WRITEs in
-``make sequencer-test``, against 11.17 before. A FLUSH waits for its query
-and spends 12. Single-word WRITEs alternating with FLUSHes that miss take
-14.57 cycles per command, against 14.07 before. A forced scrub step adds 11
-cycles per 64 requests. The copy takes one cycle for its header and one per
-data word, up to 257 words for 1,024 bytes at an unaligned address
-(beadwork-rnic SRAM Channel, section 4.1), and an atomic is allocated up to
-four operand words. The channel retires one word per SRAM cycle with no
-idle cycle between entries, and an atomic is allocated about 10 SRAM cycles
-(two reads, the read latency, one turnaround and two writes). The response
-queue takes an entry every four cycles. The egress builder sends a frame in
-its beats plus three idle cycles, 19.8 cycles per frame on the test mix of
+passed back to back at 17.2 cycles each in ``make roce-test``. The transport
+takes a request every 12 cycles with the region check, or 13 after a refusal
+(beadwork-rnic Transport, Region Check and Responses, section 5). The range
+tracker answers 11 cycles after it accepts a request and takes one every 11
+cycles, and a command that needs no tracker spends four cycles in the
+sequencer (beadwork-rnic Range Tracker, Flushes and Sequencer, sections 3.3
+and 5.5). The sequencer hands every tracker request to a register in front
+of the tracker, which accepts it one cycle later at the earliest (section
+5.10 of that document). An update waits there while the sequencer goes on,
+so a WRITE still costs the 11 cycles of the tracker, 11.16 per single-word
+WRITE over 2,000 WRITEs in ``make sequencer-test``, against 11.17 without
+the register. A FLUSH waits for its query and spends 12. Single-word WRITEs
+alternating with FLUSHes that miss take 14.57 cycles per command, against
+14.07 without the register. A forced scrub step adds 11 cycles per 64
+requests. The copy takes one cycle for its header and one per data word, up
+to 257 words for 1,024 bytes at an unaligned address (beadwork-rnic SRAM
+Channel, section 4.1), and an atomic is allocated up to four operand words.
+The channel retires one word per SRAM cycle with no idle cycle between
+entries, and an atomic is allocated about 10 SRAM cycles (two reads, the
+read latency, one turnaround and two writes). The response queue takes an
+entry every four cycles. The egress builder sends a frame in its beats plus
+three idle cycles, 19.8 cycles per frame on the test mix of
 ``make roce-test``. A READ response adds one beat per 4 bytes of data.
 
 Every stage fits within the core cycles of its request with a wide margin.
@@ -106,8 +107,8 @@ The tightest core stages are the parser and the egress, which take 16 and
 19 of the 61.9 cycles of a WRITE LAST, and the transport and the tracker
 take 12 and 11. The tracker therefore merges or allocates each write more
 than five times faster than the smallest write frame arrives, and a FLUSH
-takes 12 of the 73.4 cycles of its frame. After a hold,
-such as an atomic waiting behind a FLUSH, requests queue in the receive FIFO
+takes 12 of the 73.4 cycles of its frame. After a hold, such as an atomic
+waiting behind a FLUSH, requests queue in the receive FIFO
 and then pass at one per 16 to 22 cycles, so the backlog drains at about
 three times line rate. The design targets of the transport and the
 sequencer, one request per 20 cycles, keep the same margin.
@@ -196,13 +197,13 @@ With the 1.0 µs allowed for the input in place of the 0.744 µs derived,
 the total is 14.91 µs and the margin 5.09 µs. The sequencer, the channel,
 the response queue, the egress stage, the read engine, the READ job queue
 and the MAC transmitter each take the latch from a register of their own,
-loaded in the same cycle, one core cycle after the management block sets
-the latch, as the one lane register did before. The units therefore stop in
-the same cycle as before and no cycle is added to the bound. Because the
-transmitter's register is loaded in the same cycle as those of the response
-queue and the egress stage, a response that the egress takes before that
-cycle is discarded by the MAC, and none is taken from it on, so no response
-frame starts after the latch reaches the transmitter. The bound rests on the
+all loaded one core cycle after the management block sets the latch, which
+is the cycle of the second line of the table. Because the transmitter's
+register is loaded in the same cycle as those of the response queue and the
+egress stage, the egress takes no response from that cycle on, and the MAC
+discards every frame that has not started on the wire when the latch
+reaches the transmit clock, so no response frame starts after the latch
+reaches the transmitter. The bound rests on the
 supervisor holding its input low for at least 10 µs (assumed), on the rule
 that every SRAM cycle of a write uses one credit with no idle cycle between
 write entries, and on an atomic's 32 credits covering its whole channel
@@ -309,4 +310,8 @@ sit in distributed RAM, so the block needs none of its four estimated EBRs.
 
 Two lanes and the management block add up to 47,756 cells, against the
 48,260 of the whole design placed on the device in run F of the run record
-Complete Design, Place and Route of Runs D, E and F.
+Complete Design, Place and Route of Runs D, E and F. The sequencer with its
+tracker request register (commit c586bc9) places as 6,622 cells and the
+same 22 EBRs, 13 cells more than the figure of the table. Outside the
+units each lane adds 21 flip-flops of control copies and 74 of the second
+receive stage.
