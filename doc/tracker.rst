@@ -473,7 +473,7 @@ miss reports its wait three cycles after its response is enqueued, and the
 table is held in the cycle after the miss, so the two reports never meet.
 
 The table takes at most one insertion per FLUSH command and a FLUSH spends
-at least 11 cycles in its query, so the cycle without ``insert_ready``
+at least 12 cycles in its query, so the cycle without ``insert_ready``
 after an insertion never delays the sequencer.
 
 5.4 Stop, power fail and clear
@@ -489,7 +489,7 @@ below.
 Condition                                     Sequencer
 ============================================= ==========================================================
 ``power_fail_latched`` high, ``lane_stop``    ``command_ready`` low. No dispatch record of either kind
-low                                           is sent. From the second cycle no response is enqueued
+low                                           is sent. From the first cycle no response is enqueued
                                               other than those that dispatched commands owe.
 ``lane_stop`` high                            ``command_ready`` high whenever the sequencer is idle,
                                               also while ``clear_busy`` is high. Every command taken is
@@ -684,12 +684,13 @@ enables of the record. This keeps the flush table's free-slot logic and the
 tracker off the push path of the response queue, which limited the core
 clock to 81 MHz in the full-device run. Three terms remain after the
 register, ``rst``, the latch and the stop for an offer that is not owed,
-and ``read_job_ready`` for a READ. In the lane all of them are registers, so
-the queue's push sees flops only. ``response_wait_slot`` of a new atomic is
+and ``read_job_ready`` for a READ. In the lane each of them comes from a
+register placed beside the sequencer or from one gate after such registers.
+``response_wait_slot`` of a new atomic is
 ``response_slot`` itself, selected by a register.
 
 An offer that is not owed is gated by the latch and the stop from the first
-cycle in which either is high, and withdrawn at the end of it. The response
+cycle in which either is high, and withdrawn at the end of that cycle. The response
 queue sends no response while either is high and discards every entry at
 the clear, so nothing of an owed response leaves the lane either. A pending
 FLUSH is offered only while the flush table has a free slot, and since only
