@@ -292,11 +292,23 @@ It renames each probe, finds the instances of each bound module by the
 source file of the flops behind its Gray signal, and fails when a probed or
 bound signal was removed or renamed by synthesis. Two exceptions are named
 in the recipe, and the script fails when either no longer matches. The
-atomic dispatch probe, which nothing in the design reads, is tied low,
-because the basic scenario sends no atomic. The Gray checker of the read
-return FIFO's fetch pointer is not bound, because the FIFO's write side
-never tests for full and synthesis removes that pointer's crossing. The basic scenario must
-then pass.
+atomic flag of the dispatch probe, which nothing in the design reads, is
+given with ``--absent``. The header ties it low and sets
+``TB_PROBE_DISPATCH_ATOMIC_BOUND`` low, and the script fails when the probe
+header has no such define. The ordering checker then leaves the flag
+unchecked and judges each atomic at the SRAM pins, by the read of its pair
+and rule 2 applied at that read (beadwork-rnic Testbench, section 4.5).
+The Gray checker of the read return FIFO's fetch pointer is not bound,
+because the FIFO's write side never tests for full and synthesis removes
+that pointer's crossing.
+
+The basic scenario must pass. It sends
+WRITEs and FLUSHes of both placement types on both ports, a FETCH ADD, a
+COMPARE SWAP that succeeds and one that fails, and an ATOMIC WRITE behind
+pending FLUSHes of other QPs, and a retry of an atomic on each port, which
+the result cache answers. The bar also requires that the checker's summary
+counts at least one atomic read at the SRAM pins, so a run in which the pin
+check never matched a read cannot pass.
 
 3.6 Four-state run
 ------------------
@@ -363,5 +375,5 @@ with its verdict. A verdict of not met refers to the log of its target in
 clean checkout on which every bar was met.
 
 Place and route uses four cores, one for each seed, and the full-length
-scenario runs on one core with a limit of four hours. The other bars use at
-most three cores.
+scenario runs on one core with a limit of four hours. The netlist bar
+compiles its bench with ten jobs. The other bars use at most three cores.

@@ -298,6 +298,12 @@ Probe                              Clock        Meaning
 ``dispatch_psn[23:0]``             core clock   its PSN
 ================================== ============ ==================================================
 
+Synthesis removes ``dispatch_atomic``, because nothing in the design reads
+it. A probe header that sets ``TB_PROBE_DISPATCH_ATOMIC_BOUND`` low, as
+the netlist bench's does, leaves the flag unchecked, and the checker then
+judges each atomic at the SRAM pins (section 4.5). ``+pin_atomics`` turns
+that check on in a build that has the flag as well.
+
 While ``TB_PROBES_BOUND`` is 0 the checker reports the probes as unbound
 and every scenario fails.
 
@@ -403,6 +409,11 @@ ATOMIC WRITE response                accept       READ RESPONSE ONLY named as an
 empty response answering nothing     error        READ RESPONSE ONLY that answers no request
 byte identity ambiguous              error        three outstanding writes of a byte, first and third alike
 write dispatched as an atomic        error        the atomic probe high for a WRITE
+pin read after the flush holds       accept       without the atomic flag, the atomic's pair read at
+                                                  the SRAM pins after the FLUSH's write is in SRAM
+pin read ahead of a pending flush    rule 2       the same read before that write, appended after it
+atomic without a pin read            error        an atomic stored with no read of its pair
+atomic forwarded from the queue      accept       an atomic behind a queued WRITE of its pair, no read
 drain within the bound               accept       write in SRAM 5 µs after the fall
 drain past the bound                 rule 3       write in SRAM 25 µs after the fall
 frame after the latch                rule 3       response starting 3 µs after the fall
@@ -412,6 +423,31 @@ Gray counter stepping                accept       Gray count of one step per clo
 binary counter rejected              reject       binary count
 Gray counter cleared in reset        accept       jump to zero while ``rst`` is high
 ==================================== ============ ====================================================
+
+4.5 Atomics at the SRAM pins
+----------------------------
+
+The atomic engine takes the original value of its pair from the SRAM,
+unless an unretired entry of the write queue overlaps the pair, and a
+plain WRITE never reads the SRAM. Each atomic therefore shows a read of
+both words of its pair at the SRAM pins while it runs, before its own
+entry is appended and written. The checker matches a read of an even word
+at the pins with the oldest dispatched atomic of that pair that has no
+read yet, and applies rule 2 at that moment, so an atomic that starts
+before an earlier FLUSH of its lane holds is rejected at the pins without
+any probe. An atomic that reaches the SRAM, or completes through its empty
+entry, without such a read is an error, unless an earlier write or atomic
+that overlaps the pair had not yet placed all of its bytes in the SRAM
+when the atomic was dispatched. The whole entry counts, because an entry
+stays in the queue until its last word is written, and the engine takes
+the pair from such an entry even when the words of the pair are already
+in the SRAM.
+
+The summary line of the checker gives the number of atomics read at the
+pins. The check cannot tell the read of an atomic from a READ fetch of the
+same pair after the atomic's dispatch, and it does not apply rule 2 to an
+atomic that took its pair from the queue. Rule 2 is still judged at the
+append probe for every atomic.
 
 5 Gray-Code Step Checker
 ========================
@@ -527,7 +563,9 @@ their own clock offsets of up to 100 ppm.
 =========================== =================================================================
 Scenario                    Content
 =========================== =================================================================
-``top_basic``               WRITE and FLUSH per port, both placements and selectivities, ARP
+``top_basic``               WRITE and FLUSH per port, both placements and selectivities,
+                            COMPARE SWAP, FETCH ADD and ATOMIC WRITE behind pending FLUSHes,
+                            a retry per port, ARP
 ``top_multi_packet``        FIRST, MIDDLE and LAST at unaligned addresses and lengths
 ``top_short_frames``        1 to 16-byte WRITEs back to back, zero-length WRITEs, VLAN
 ``top_crc_errors``          FCS errors, RX_ER and bad ICRC among WRITEs
@@ -681,8 +719,10 @@ Target              Fault in the copy                        Scenario           
 =================== ======================================== ============================== ==========================
 ``tb-early-flush``  the flush table compares a persistence   ``top_fault_flush``            ``rule 1 violated``
                     FLUSH with the visible sequence
-``tb-early-atomic`` the sequencer's atomic dispatch no       ``top_fault_atomic``           ``rule 2 violated``
-                    longer waits for ``flushes_pending``
+``tb-early-atomic`` the sequencer's atomic dispatch no       ``top_fault_atomic``           ``rule 2 violated``, and
+                    longer waits for ``flushes_pending``                                    with ``+pin_atomics`` at
+                                                                                            the read of the pair at
+                                                                                            the SRAM pins
 ``tb-slow-drain``   the SRAM port starts a new write entry   ``top_fault_power``            ``rule 3 violated``, a
                     only once in 256 SRAM cycles                                            write not in SRAM
 =================== ======================================== ============================== ==========================

@@ -183,9 +183,10 @@ RELEASE_PLL_DEFAULTS := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_T
                         INTFB_WAKE INT_LOCK_STICKY OUTDIVIDER_MUXA OUTDIVIDER_MUXB OUTDIVIDER_MUXC \
                         OUTDIVIDER_MUXD PLL_LOCK_DELAY PLL_LOCK_MODE REFIN_RESET STDBY_ENABLE SYNC_ENABLE
 
-# Nothing in the design reads the atomic dispatch probe, so synthesis removes
-# it. The basic scenario sends no atomic, so the probe is tied low.
-RELEASE_GATES_ZERO  := TB_PROBE_DISPATCH_ATOMIC
+# Nothing in the design reads the atomic flag of the dispatch probe, so
+# synthesis removes it. The header ties it low and marks it unbound, and the
+# ordering checker then judges each atomic at the SRAM pins.
+RELEASE_GATES_ABSENT := TB_PROBE_DISPATCH_ATOMIC
 
 # The read return FIFO's write side never tests for full, so synthesis
 # removes its copy of the fetch pointer and no Gray checker is bound there.
@@ -201,7 +202,8 @@ release-netlist: release-synth
 	  write_verilog -noattr $(RELEASE_GATES)/$(FLOW_TOP).v"
 	$(RELEASE_PYTHON) tb/netlist/netlist_probes.py --probes tb/top/probes.svh \
 	  --netlist $(RELEASE_GATES)/$(FLOW_TOP).v --json $(RELEASE_NETLIST) --files $(RELEASE_FILE_LIST) \
-	  $(addprefix --zero ,$(RELEASE_GATES_ZERO)) $(addprefix --skip-bind ,$(RELEASE_GATES_SKIP)) --output $(RELEASE_GATES)/include/probes.svh
+	  $(addprefix --absent ,$(RELEASE_GATES_ABSENT)) $(addprefix --skip-bind ,$(RELEASE_GATES_SKIP)) \
+	  --output $(RELEASE_GATES)/include/probes.svh
 	$(filter-out -Itb/top,$(TB_VERILATOR)) --build-jobs $(RELEASE_GATES_JOBS) -MAKEFLAGS OPT_FAST=-O1 \
 	  -I$(RELEASE_GATES)/include -Itb/top \
 	  +define+NO_INCLUDES -I$(RELEASE_CELLS_SIM) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-MODDUP \
@@ -212,6 +214,7 @@ release-netlist: release-synth
 	  || { tail -40 $(RELEASE_GATES)/build.log; exit 1; }
 	$(TB_RUNNER) --binary $(RELEASE_GATES)/obj/tb_top --logs $(RELEASE_GATES)/logs --jobs 1 \
 	  --time-limit 7200 tests/cases/top_basic.txt
+	grep -q "atomics read at the SRAM pins [1-9]" $(RELEASE_GATES)/logs/top_basic.log
 
 # -----------------------------------------------------------------------------
 # Four-state run in Icarus

@@ -149,7 +149,8 @@ tb-early-flush:
 
 # The sequencer of the copy dispatches an atomic without waiting for the
 # pending flushes of its lane. The run passes only when the checker reports
-# its second rule.
+# its second rule, and a second run must report it from the atomic's read at
+# the SRAM pins alone, as the netlist bench judges it.
 TB_ATOMIC_RTL := $(TB_BUILD)/early_atomic/rtl
 
 .PHONY: tb-early-atomic
@@ -162,7 +163,11 @@ tb-early-atomic:
 	$(TB_RUNNER) --binary $(TB_BUILD)/early_atomic/top/tb_top --logs $(TB_BUILD)/early_atomic/logs \
 	  --jobs 1 --time-limit 900 --expect-failure tests/cases/top_fault_atomic.txt
 	grep -q "rule 2 violated" $(TB_BUILD)/early_atomic/logs/top_fault_atomic.log
-	@echo "tb-early-atomic: rule 2 rejected the atomic run ahead of a pending flush"
+	$(TB_RUNNER) --binary $(TB_BUILD)/early_atomic/top/tb_top --logs $(TB_BUILD)/early_atomic/logs \
+	  --jobs 1 --time-limit 900 --expect-failure --plusarg +pin_atomics tests/cases/top_fault_atomic.txt
+	grep -q "rule 2 violated: .* read its pair at the SRAM pins ahead of" \
+	  $(TB_BUILD)/early_atomic/logs/top_fault_atomic.pin_atomics.log
+	@echo "tb-early-atomic: rule 2 rejected the atomic run ahead of a pending flush, at the append and at the SRAM pins"
 
 # The SRAM port of the copy starts a new write entry only once in 256 SRAM
 # cycles, so the credits no longer bound the drain. The run passes only when

@@ -157,8 +157,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--skip-bind", action="append", default=[],
                         help="module.signal of a bind whose register synthesis removes")
-    parser.add_argument("--zero", action="append", default=[],
-                        help="probe that synthesis removes and the netlist scenario never raises")
+    parser.add_argument("--absent", action="append", default=[],
+                        help="probe that synthesis removes, tied low and marked unbound by its _BOUND define")
     arguments = parser.parse_args()
 
     try:
@@ -177,18 +177,23 @@ def main():
                 binds = convert_binds(value, netlist, skipped) if value else []
                 lines.append("`define TB_GRAY_BINDS" + "".join(f" \\\n  {bind}" for bind in binds))
                 continue
-            if name in arguments.zero:
+            if name in arguments.absent:
                 lines.append(f"`define {name}{match.group(2) or ''} 1'b0")
+                continue
+            if name.endswith("_BOUND") and name[:-len("_BOUND")] in arguments.absent:
+                lines.append(f"`define {name} 1'b0")
                 continue
             converted = convert_probe(value, parameter, netlist)
             lines.append(f"`define {name}{match.group(2) or ''} {converted}".rstrip())
     except (OSError, ValueError, KeyError) as error:
         print(f"netlist probes: {error}", file=sys.stderr)
         return 1
-    unknown = set(arguments.zero) - {re.match(r"^`define\s+(\w+)", line).group(1)
-                                     for line in lines if line.startswith("`define")}
+    # An absent probe needs its _BOUND define, so that the checker knows
+    defined = {re.match(r"^`define\s+(\w+)", line).group(1) for line in lines if line.startswith("`define")}
+    unknown = [name for name in arguments.absent if name not in defined or name + "_BOUND" not in defined]
     if unknown:
-        print(f"netlist probes: --zero names no probe: {', '.join(sorted(unknown))}", file=sys.stderr)
+        print(f"netlist probes: --absent names no probe with a _BOUND define: {', '.join(sorted(unknown))}",
+              file=sys.stderr)
         return 1
     unused = sorted(name for name, found in skipped.items() if not found)
     if unused:

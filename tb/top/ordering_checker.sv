@@ -33,6 +33,7 @@ module ordering_checker #(
   input wire [1:0][31:0] append_data,
   input wire [1:0][3:0]  append_enable,
   input wire [1:0]       dispatch_valid,
+  input wire             dispatch_atomic_bound,
   input wire [1:0]       dispatch_atomic,
   input wire [1:0][7:0]  dispatch_qp,
   input wire [1:0][23:0] dispatch_psn
@@ -70,6 +71,7 @@ module ordering_checker #(
     byte_record  bytes[$];
     realtime     dispatched = -1.0;
     realtime     executed   = -1.0;
+    bit          may_forward;       // its pair was in the queue at dispatch
     int          unpersisted;
     realtime     persisted  = -1.0;
 
@@ -121,6 +123,7 @@ module ordering_checker #(
   flush_entry     flush_by_key[longint][$];
   int             plain_by_key[longint];
   write_entry     atomics_in_flight[2][$];
+  write_entry     atomics_unread[2][$];
   flush_entry     open_flushes[2][$];
   write_entry     outstanding[int];
   int             epoch[2];
@@ -133,9 +136,19 @@ module ordering_checker #(
   int             other_errors    = 0;
   longint         flush_responses_checked = 0;
   longint         atomics_checked         = 0;
+  longint         atomics_read_at_pins    = 0;
   longint         bytes_appended[2]       = '{0, 0};
   longint         bytes_persisted[2]      = '{0, 0};
   bit             checking_enabled        = 1;
+
+  // Without the dispatch probe's atomic flag, atomics are judged at the SRAM
+  // pins. +pin_atomics turns that on beside the probe.
+  bit             pin_atomics_forced;
+  initial pin_atomics_forced = $test$plusargs("pin_atomics");
+
+  function automatic bit pin_atomics();
+    return !dispatch_atomic_bound || pin_atomics_forced;
+  endfunction
 
   initial begin
     foreach (pending_bytes[i])
@@ -249,6 +262,7 @@ module ordering_checker #(
     epoch[lane]++;
     open_flushes[lane].delete();
     atomics_in_flight[lane].delete();
+    atomics_unread[lane].delete();
   endfunction
 
   function automatic void power_restored();
@@ -365,6 +379,8 @@ module ordering_checker #(
         record.owner.unpersisted--;
         if (record.owner.unpersisted == 0) begin
           record.owner.persisted = $realtime;
+          if (record.owner.atomic)
+            atomic_completed(record.owner);
           if (outstanding.exists(record.owner.id))
             outstanding.delete(record.owner.id);
         end
@@ -414,6 +430,7 @@ module ordering_checker #(
     end
     atomic.unpersisted = 0;
     atomic.persisted   = $realtime;
+    atomic_completed(atomic);
     if (outstanding.exists(atomic.id))
       outstanding.delete(atomic.id);
     atomics_in_flight[lane].delete(found);
@@ -523,6 +540,69 @@ module ordering_checker #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Atomics at the SRAM pins
+  // --------------------------------------------------------------------------
+  // The atomic engine reads the pair from the SRAM unless an unretired entry
+  // of the queue overlaps it, and a write never reads. So each atomic must
+  // show a read of the first word of its pair at the pins between its
+  // dispatch and its completion, unless an earlier write or atomic of the
+  // pair was still short of the SRAM when it was dispatched. The read
+  // happens while the atomic runs, so rule 2 is judged there as well.
+  //
+  // An entry stays unretired until its last word is in the SRAM, so a write
+  // counts as queued until all of its bytes are, not only those of the pair.
+  function automatic bit pair_queued(int lane, int unsigned first_byte, string what);
+    write_entry entry;
+    foreach (outstanding[id]) begin
+      entry = outstanding[id];
+      if (entry.lane == lane && entry.first_byte < first_byte + 8
+          && entry.first_byte + entry.bytes.size() > first_byte) begin
+        debug("ordering", $sformatf("%s may find %s in the queue", what, entry.describe()));
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void pin_read(int lane, logic [20:0] word_address);
+    write_entry atomic;
+    string      why;
+    if (word_address[0])
+      return;
+    foreach (atomics_unread[lane][i]) begin
+      atomic = atomics_unread[lane][i];
+      if (atomic.first_byte / 8 != word_address / 2)
+        continue;
+      atomics_read_at_pins++;
+      atomics_unread[lane].delete(i);
+      foreach (open_flushes[lane][k]) begin
+        flush_entry flush = open_flushes[lane][k];
+        if (flush.arrival < atomic.arrival && flush.epoch == atomic.epoch
+            && !coverage_holds(flush, $realtime, why))
+          violation(2, $sformatf("%s read its pair at the SRAM pins ahead of %s: %s",
+                                 atomic.describe(), flush.describe(), why));
+      end
+      return;
+    end
+  endfunction
+
+  function automatic void atomic_completed(write_entry atomic);
+    int found = -1;
+    if (!pin_atomics())
+      return;
+    foreach (atomics_unread[atomic.lane][i])
+      if (atomics_unread[atomic.lane][i] == atomic)
+        found = i;
+    if (found < 0)
+      return;
+    atomics_unread[atomic.lane].delete(found);
+    debug("ordering", $sformatf("%s completed unread", atomic.describe()));
+    if (!atomic.may_forward)
+      fault($sformatf("%s completed without a read of its pair at the SRAM pins, and no earlier write or atomic of the pair was queued",
+                      atomic.describe()));
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Dispatch and append probes
   // --------------------------------------------------------------------------
   for (genvar lane = 0; lane < 2; lane++) begin : probe_lane
@@ -540,11 +620,16 @@ module ordering_checker #(
           if (awaiting_dispatch[key].size() == 0)
             awaiting_dispatch.delete(key);
           entry.dispatched = $realtime;
-          if (dispatch_atomic[lane] != entry.atomic)
+          if (dispatch_atomic_bound && dispatch_atomic[lane] != entry.atomic)
             fault($sformatf("lane %0d dispatch of %s shows the atomic probe %0d", lane,
                             entry.describe(), dispatch_atomic[lane]));
           if (entry.atomic)
             atomics_in_flight[lane].push_back(entry);
+          if (entry.atomic && pin_atomics()) begin
+            entry.may_forward = pair_queued(lane, entry.first_byte, entry.describe());
+            atomics_unread[lane].push_back(entry);
+            debug("ordering", $sformatf("%s dispatched, pair queued %0d", entry.describe(), entry.may_forward));
+          end
           foreach (entry.bytes[i]) begin
             check_identity(lane, entry.first_byte + i, entry.bytes[i]);
             pending_bytes[lane].at[entry.first_byte + i].push_back(entry.bytes[i]);
@@ -638,6 +723,9 @@ module ordering_checker #(
             end
           end
         end
+
+        if (!sampled.adv && !sampled.ce_n && sampled.we_n && checking_enabled && pin_atomics())
+          pin_read(channel, sampled.a);
 
         if (sampled.adv) begin
           burst_count++;
@@ -834,6 +922,8 @@ module ordering_checker #(
     string text;
     text = $sformatf("flush responses %0d, atomics %0d, ", flush_responses_checked,
                      atomics_checked);
+    if (pin_atomics())
+      text = {text, $sformatf("atomics read at the SRAM pins %0d, ", atomics_read_at_pins)};
     text = {text, $sformatf("bytes appended %0d/%0d, in SRAM %0d/%0d, ", bytes_appended[0],
                             bytes_appended[1], bytes_persisted[0], bytes_persisted[1])};
     return {text, $sformatf("violations %0d/%0d/%0d, other %0d", rule_violations[1],

@@ -32,6 +32,7 @@ module ordering_checker_test;
   logic [1:0][31:0] append_data  = '0;
   logic [1:0][3:0]  append_enable = '0;
   logic [1:0]       dispatch_valid = '0;
+  logic             atomic_probe_bound = 1'b1;
   logic [1:0]       dispatch_atomic = '0;
   logic [1:0][7:0]  dispatch_qp  = '0;
   logic [1:0][23:0] dispatch_psn = '0;
@@ -47,7 +48,8 @@ module ordering_checker_test;
     .probes_bound (1'b1),
     .core_clk, .channel_clk,
     .append_valid, .append_word_addr, .append_data, .append_enable,
-    .dispatch_valid, .dispatch_atomic, .dispatch_qp, .dispatch_psn
+    .dispatch_valid, .dispatch_atomic_bound (atomic_probe_bound), .dispatch_atomic, .dispatch_qp,
+    .dispatch_psn
   );
 
   // A checker whose probes were never bound must fail on its own
@@ -60,7 +62,8 @@ module ordering_checker_test;
     .probes_bound (1'b0),
     .core_clk, .channel_clk,
     .append_valid ('0), .append_word_addr ('0), .append_data ('0), .append_enable ('0),
-    .dispatch_valid ('0), .dispatch_atomic ('0), .dispatch_qp ('0), .dispatch_psn ('0)
+    .dispatch_valid ('0), .dispatch_atomic_bound (1'b1), .dispatch_atomic ('0), .dispatch_qp ('0),
+    .dispatch_psn ('0)
   );
 
   // Gray counters that step, jump and clear in reset
@@ -152,6 +155,19 @@ module ordering_checker_test;
       @(negedge channel_clk);
       sram_dq[channel] = '0;
     end
+  endtask
+
+  // Both words of an aligned pair read, as the atomic engine does
+  task automatic sram_read_pair(int channel, int unsigned first);
+    for (int unsigned word = first / 4; word < first / 4 + 2; word++) begin
+      @(negedge channel_clk);
+      sram_ce_n[channel] = 1'b0;
+      sram_we_n[channel] = 1'b1;
+      sram_a[channel]    = 21'(word);
+      sram_bw_n[channel] = '1;
+    end
+    @(negedge channel_clk);
+    sram_ce_n[channel] = 1'b1;
   endtask
 
   task automatic send_frame(int port, frame_fields fields);
@@ -434,6 +450,69 @@ module ordering_checker_test;
     sram_write(0, 32'hE500, first_data);
     #200;
     end_case("write dispatched as an atomic", 4);
+
+    // rule 2 and the atomic itself at the SRAM pins, without the probe's
+    // atomic flag, as in the netlist
+    atomic_probe_bound = 1'b0;
+
+    start_case();
+    first_data = test_data(26, 12);
+    ordering.note_write(0, 26, 24'd820, 32'hE800, first_data);
+    ordering.note_flush(0, 26, 24'd821, 24'h00C01A, 2, 1, 32'hE800, 32'hE8FF);
+    ordering.note_atomic(0, 27, 24'd830, 32'hE900, test_data(27, 8), 1, 1);
+    dispatch(0, 26, 24'd820);
+    dispatch(0, 27, 24'd830);
+    append(0, 32'hE800, first_data);
+    sram_write(0, 32'hE800, first_data);
+    sram_read_pair(0, 32'hE900);
+    append(0, 32'hE900, test_data(27, 8));
+    sram_write(0, 32'hE900, test_data(27, 8));
+    send_frame(0, flush_response(24'h00C01A, 24'd821));
+    #200;
+    end_case("pin read after the flush holds", 0);
+
+    start_case();
+    first_data = test_data(28, 12);
+    ordering.note_write(0, 28, 24'd840, 32'hEA00, first_data);
+    ordering.note_flush(0, 28, 24'd841, 24'h00C01C, 2, 1, 32'hEA00, 32'hEAFF);
+    ordering.note_atomic(0, 29, 24'd850, 32'hEB00, test_data(29, 8), 1, 1);
+    dispatch(0, 28, 24'd840);
+    dispatch(0, 29, 24'd850);
+    append(0, 32'hEA00, first_data);
+    sram_read_pair(0, 32'hEB00);
+    sram_write(0, 32'hEA00, first_data);
+    append(0, 32'hEB00, test_data(29, 8));
+    sram_write(0, 32'hEB00, test_data(29, 8));
+    send_frame(0, flush_response(24'h00C01C, 24'd841));
+    #200;
+    end_case("pin read ahead of a pending flush", 2);
+
+    start_case();
+    ordering.note_atomic(0, 30, 24'd860, 32'hEC00, test_data(30, 8), 1, 1);
+    dispatch(0, 30, 24'd860);
+    append(0, 32'hEC00, test_data(30, 8));
+    sram_write(0, 32'hEC00, test_data(30, 8));
+    #200;
+    end_case("atomic without a pin read", 4);
+
+    start_case();
+    first_data  = test_data(31, 8);
+    second_data = test_data(32, 8);
+    foreach (second_data[i])
+      if (second_data[i] == first_data[i])
+        second_data[i] ^= 8'h5A;
+    ordering.note_write(0, 31, 24'd870, 32'hED00, first_data);
+    ordering.note_atomic(0, 31, 24'd871, 32'hED00, second_data, 1, 1);
+    dispatch(0, 31, 24'd870);
+    dispatch(0, 31, 24'd871);
+    append(0, 32'hED00, first_data);
+    append(0, 32'hED00, second_data);
+    sram_write(0, 32'hED00, first_data);
+    sram_write(0, 32'hED00, second_data);
+    #200;
+    end_case("atomic forwarded from the queue", 0);
+
+    atomic_probe_bound = 1'b1;
 
     // rule 3, drain within 20 us of the pin and no frame after the latch
     start_case();

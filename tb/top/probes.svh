@@ -15,6 +15,7 @@
 `define TB_PROBE_APPEND_ENABLE(lane)    tb_top.dut.append_enable[lane]
 `define TB_PROBE_DISPATCH_VALID(lane)   tb_top.dut.dispatch_valid[lane]
 `define TB_PROBE_DISPATCH_ATOMIC(lane)  tb_top.dut.dispatch_atomic[lane]
+`define TB_PROBE_DISPATCH_ATOMIC_BOUND  1'b1
 `define TB_PROBE_DISPATCH_QP(lane)      tb_top.dut.dispatch_qp[lane]
 `define TB_PROBE_DISPATCH_PSN(lane)     tb_top.dut.dispatch_psn[lane]
 `define TB_GRAY_BINDS \
@@ -40,6 +41,7 @@
 // Write and atomic dispatch, per lane (core clock)
 `define TB_PROBE_DISPATCH_VALID(index)   tb_top.dut.core.lanes[index].lane.probe_dispatch_valid
 `define TB_PROBE_DISPATCH_ATOMIC(index)  tb_top.dut.core.lanes[index].lane.probe_dispatch_atomic
+`define TB_PROBE_DISPATCH_ATOMIC_BOUND  1'b1
 `define TB_PROBE_DISPATCH_QP(index)      tb_top.dut.core.lanes[index].lane.probe_dispatch_qp
 `define TB_PROBE_DISPATCH_PSN(index)     tb_top.dut.core.lanes[index].lane.probe_dispatch_psn
 

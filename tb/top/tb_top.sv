@@ -161,6 +161,7 @@ module tb_top;
     .append_data      ({`TB_PROBE_APPEND_DATA(1),      `TB_PROBE_APPEND_DATA(0)}),
     .append_enable    ({`TB_PROBE_APPEND_ENABLE(1),    `TB_PROBE_APPEND_ENABLE(0)}),
     .dispatch_valid   ({`TB_PROBE_DISPATCH_VALID(1),   `TB_PROBE_DISPATCH_VALID(0)}),
+    .dispatch_atomic_bound (`TB_PROBE_DISPATCH_ATOMIC_BOUND),
     .dispatch_atomic  ({`TB_PROBE_DISPATCH_ATOMIC(1),  `TB_PROBE_DISPATCH_ATOMIC(0)}),
     .dispatch_qp      ({`TB_PROBE_DISPATCH_QP(1),      `TB_PROBE_DISPATCH_QP(0)}),
     .dispatch_psn     ({`TB_PROBE_DISPATCH_PSN(1),     `TB_PROBE_DISPATCH_PSN(0)})
