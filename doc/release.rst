@@ -9,7 +9,9 @@ A release is judged by one make target, ``make release``, which runs the
 full-size work that CI leaves out. It synthesizes the design once, places and
 routes it on four seeds side by side, checks every clock crossing against the
 routed delays, measures the line coverage of the testbench, runs the basic
-scenario on the synthesized netlist, makes a short four-state run in Icarus,
+scenario on the synthesized netlist, checks that the normal, coverage and
+netlist builds of the bench offer the same traffic, makes a short
+four-state run in Icarus,
 runs the full-length line-rate scenario and packs the bitstream. Each bar is
 a make target of its own that exits with a non-zero status when its bar is
 not met or cannot be checked, so a bar can also be run alone.
@@ -22,7 +24,7 @@ never reported as met, and the release is made only when every bar is met.
 The targets are listed below. ``make release`` starts the bars that need no
 netlist at once, beside synthesis. After synthesis it runs place and route,
 hold, crossings and packing in turn, and beside them the pin check and the
-netlist smoke test.
+netlist smoke test followed by the traffic comparison.
 
 =========================== ===================================================================
 Target                      Bar
@@ -33,6 +35,7 @@ Target                      Bar
 ``release-pins``            every port has its pin and I/O standard
 ``release-crossings``       every clock crossing listed, synchronized and bounded when routed
 ``release-netlist``         basic scenario passes on the synthesized netlist
+``release-traffic``         same traffic in the normal, coverage and netlist builds
 ``release-pack``            bitstream of the committed seed packs
 ``release-crossings-test``  crossing check passes a clean design and catches planted faults
 ``release-coverage``        short scenarios cover at least 90 % of the design's lines
@@ -302,7 +305,7 @@ The Gray checker of the read return FIFO's fetch pointer is not bound,
 because the FIFO's write side never tests for full and synthesis removes
 that pointer's crossing.
 
-The basic scenario must pass. It sends
+The basic scenario runs with ``+traffic_digest`` and must pass. It sends
 WRITEs and FLUSHes of both placement types on both ports, a FETCH ADD, a
 COMPARE SWAP that succeeds and one that fails, and an ATOMIC WRITE behind
 pending FLUSHes of other QPs, and a retry of an atomic on each port, which
@@ -310,7 +313,28 @@ the result cache answers. The bar also requires that the checker's summary
 counts at least one atomic read at the SRAM pins, so a run in which the pin
 check never matched a read cannot pass.
 
-3.6 Four-state run
+3.6 Same traffic in every build
+-------------------------------
+
+``release-traffic`` runs ``make tb-traffic`` with its builds in
+``build/release/traffic/`` (beadwork-rnic Testbench, section 6.5). The
+normal and the line coverage build each run ``top_basic``,
+``top_atomic_retry`` and ``top_load`` with ``+traffic_digest``, and
+``tb/top/traffic_digest.py`` compares the frames that each port offers in
+the two builds. The ``top_basic`` digest of the netlist smoke test is
+compared with the normal build's as well, and the bar fails when the
+netlist log is missing, so it runs after ``release-netlist``. A copy of
+``top_basic`` with another seed must be reported as different. These
+scenarios refuse no request and reset no lane, so the traffic they offer
+does not depend on the response times of the design, and any difference
+comes from the bench.
+
+The comparison is left out of CI, which already runs close to its aim of
+twenty minutes, because it needs a line coverage build of the bench of its
+own. That build takes about as long as the normal one, 7 to 12 minutes on
+this machine depending on the load.
+
+3.7 Four-state run
 ------------------
 
 ``tb/four_state/tb_four_state.sv`` runs ``beadwork_top`` from its RTL in
@@ -339,7 +363,7 @@ same bench on the skeleton image, once clean and once with ``+plant_x``,
 which forces ``mgmt_int_n`` to X for 100 ns after reset. The clean run must
 pass and the planted run must fail.
 
-3.7 Full-length runs
+3.8 Full-length runs
 --------------------
 
 ``release-long`` runs ``make tb-long`` with its build in
@@ -348,14 +372,14 @@ beadwork-rnic Testbench, section 6.4. Each fails by itself when a port
 falls below its expected rate. The bar is met when the run passes and its
 log holds the achieved rate of both ports of every scenario.
 
-3.8 Bitstream
+3.9 Bitstream
 -------------
 
 ``release-pack`` runs ecppack on the routed configuration of the committed
 seed and writes ``build/release/seed-N/beadwork_top.bit``.
 
-3.9 Interface budgets
----------------------
+3.10 Interface budgets
+----------------------
 
 ``release-budgets`` runs ``tools/budget_check.py`` on the pin table and the
 beadwork-rnic Interface Timing Budgets. Each interface, found from the port
@@ -376,4 +400,6 @@ clean checkout on which every bar was met.
 
 Place and route uses four cores, one for each seed, and the full-length
 scenario runs on one core with a limit of four hours. The netlist bar
-compiles its bench with ten jobs. The other bars use at most three cores.
+compiles its bench with ten jobs, and the traffic bar builds its two benches
+side by side with three compile jobs each. The other bars use at most three
+cores.

@@ -41,6 +41,7 @@ File                                Content
 ``tb/top/probes.svh``               paths of the probe points and the Gray checker binds
 ``tb/top/beadwork_standin.sv``      behavioural responder for the bench self-test (section 8)
 ``tb/top/run_scenarios.py``         runner of scenario files
+``tb/top/traffic_digest.py``        comparison of the traffic digests of two builds (section 6.5)
 ``tb/top/plant_fault.py``           textual fault planted in a copy of the design (section 8.3)
 ``tb/models/packet_pkg.sv``         Ethernet, IPv4, UDP and RoCEv2 encoder and decoder
 ``tb/models/roce_requester_pkg.sv`` requester model and random source
@@ -524,7 +525,10 @@ are drawn from ``sizes``, offsets from the first ``window`` bytes of the
 region, and ``ackreq`` and ``vlan`` are percentages. Each port draws from
 its own random stream, seeded from the scenario's seed and the port number,
 so the draws of one port do not depend on the order in which the simulator
-runs the two ports' processes. The operations are listed below.
+runs the two ports' processes. The ARP requests that flow through a reset
+(section 6.1) come from a second stream per port and count their sender
+addresses per port, because they are sent beside the port's own stream.
+The operations are listed below.
 
 ============ ================================================================================
 Operation    Content
@@ -632,6 +636,44 @@ Scenario                   Content
                            every response within 200 µs
 ========================== ===============================================================
 
+6.5 Traffic digest
+------------------
+
+With ``+traffic_digest`` the bench prints one line for every frame offered
+to a PHY, with its port, its index on that port, its length, the CRC-32 of
+its bytes and its FCS and RX_ER faults. When the run ends it prints the
+number of frames and a running hash of each port. The lines of one port
+come in the order offered, and the two ports interleave as the simulator
+runs them, so ``tb/top/traffic_digest.py`` compares the two ports apart.
+It fails on any difference, on a run without a PASS verdict, on a line it
+cannot parse, on a missing total, on a hash that does not match its lines
+and on a port that offered no frame.
+
+What a port offers is decided by its own processes. It does not depend on
+the design as long as the scenario runs one process per port at a time
+and no QP is refused. The cases below still depend on timing.
+
+* A refused request takes its QP out of use until its NAK and every earlier
+  response have arrived, so the QPs drawn afterwards follow the design's
+  response times (``top_access_errors``).
+* A paused port keeps drawing operations once per microsecond, and a pause
+  lasts until STATUS shows the reset over, so the draws follow the design's
+  reset time (lane reset, board reset, power fail and PLL loss scenarios).
+* A directed command, a ``spin`` or a second ``traffic`` stream on a port
+  whose stream is still running enqueue frames in the order in which the
+  simulator resumes the two processes. No scenario does so today.
+* A COMPARE SWAP that uses the pair's predicted value reads the reference
+  model, which a frame delivered in the same time step may change first.
+
+``make tb-traffic`` runs ``top_basic``, ``top_atomic_retry`` and
+``top_load`` in the normal build and in a line coverage build made as for
+the coverage bar of the release, and compares the digests of each. None
+of the three refuses a request or resets a lane, and ``top_basic`` is the
+netlist smoke scenario, so its digest is also compared with the netlist
+run's when ``TB_TRAFFIC_NETLIST`` names that run's log folder. The target
+then runs a copy of ``top_basic`` with seed 7 in the normal build and
+passes only when the comparison reports it as different.
+
 7 Make Targets
 ==============
 
@@ -654,6 +696,7 @@ Target                   Action
 ``tb-early-flush``       rule 1 against a fault planted in a copy of the design (section 8.3)
 ``tb-early-atomic``      rule 2 against a fault planted in a copy of the design
 ``tb-slow-drain``        rule 3 against a fault planted in a copy of the design
+``tb-traffic``           the same traffic in the normal and coverage builds (section 6.5)
 ======================== ======================================================================
 
 Logs are kept in ``build/tb/``, one per scenario. A scenario prints

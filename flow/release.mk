@@ -14,13 +14,14 @@ RELEASE_SEEDS        := $(FLOW_SEED) $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 
 
 # Bars of a release, each a target below that fails when its bar is not met.
 # The bars without a netlist start at once, beside synthesis, and the netlist
-# bars follow it, place and route and the checks of its results in turn.
-# The netlist bars are skipped when synthesis fails.
-RELEASE_NETLIST_BARS := pnr hold pins crossings netlist pack
+# bars follow it, place and route and the checks of its results in turn, and
+# the traffic comparison after the netlist smoke test. The netlist bars are
+# skipped when synthesis fails.
+RELEASE_NETLIST_BARS := pnr hold pins crossings netlist traffic pack
 RELEASE_BARS         := crossings-test coverage four-state four-state-test long budgets
 
 .PHONY: release release-synth release-pnr release-hold-probe release-hold release-pins \
-        release-crossings release-crossings-test release-coverage release-netlist \
+        release-crossings release-crossings-test release-coverage release-netlist release-traffic \
         release-four-state release-four-state-test release-long release-pack release-budgets
 
 # -----------------------------------------------------------------------------
@@ -150,10 +151,7 @@ RELEASE_COVERAGE := $(RELEASE_DIR)/coverage
 
 release-coverage:
 	rm -rf $(RELEASE_COVERAGE) && mkdir -p $(RELEASE_COVERAGE)/data $(RELEASE_COVERAGE)/logs
-	$(filter-out --binary,$(TB_VERILATOR)) --cc --exe --build --coverage-line \
-	  $(addprefix -I,$(sort $(dir $(TB_RTL_FILES)))) --top-module tb_top \
-	  -Mdir $(RELEASE_COVERAGE)/obj -o tb_top tb/coverage/coverage_main.cpp \
-	  $(TB_BENCH) $(TB_CELLS) $(TB_RTL_FILES) > $(RELEASE_COVERAGE)/build.log 2>&1 \
+	$(call TB_COVERAGE_BUILD,$(RELEASE_COVERAGE)) > $(RELEASE_COVERAGE)/build.log 2>&1 \
 	  || { tail -40 $(RELEASE_COVERAGE)/build.log; exit 1; }
 	echo $(TB_SHORT_CASES) | tr ' ' '\n' | xargs -P $(TB_JOBS) -I{} sh -c \
 	  'name=$$(basename {} .txt); timeout 1800 $(RELEASE_COVERAGE)/obj/tb_top +scenario={} +verilator+quiet \
@@ -213,8 +211,20 @@ release-netlist: release-synth
 	  $(RELEASE_GATES)/$(FLOW_TOP).v > $(RELEASE_GATES)/build.log 2>&1 \
 	  || { tail -40 $(RELEASE_GATES)/build.log; exit 1; }
 	$(TB_RUNNER) --binary $(RELEASE_GATES)/obj/tb_top --logs $(RELEASE_GATES)/logs --jobs 1 \
-	  --time-limit 7200 tests/cases/top_basic.txt
-	grep -q "atomics read at the SRAM pins [1-9]" $(RELEASE_GATES)/logs/top_basic.log
+	  --time-limit 7200 --plusarg +traffic_digest tests/cases/top_basic.txt
+	grep -q "atomics read at the SRAM pins [1-9]" $(RELEASE_GATES)/logs/top_basic.traffic_digest.log
+
+# -----------------------------------------------------------------------------
+# Same traffic in the normal, coverage and netlist builds
+# -----------------------------------------------------------------------------
+# The top_basic digest of the netlist smoke test is compared with the normal
+# build's, so release-netlist must have run first.
+RELEASE_TRAFFIC := $(RELEASE_DIR)/traffic
+
+release-traffic:
+	@test -f $(RELEASE_GATES)/logs/top_basic.traffic_digest.log \
+	  || { echo "release-traffic: no netlist digest in $(RELEASE_GATES)/logs, run make release-netlist first"; exit 1; }
+	$(MAKE) --no-print-directory -j2 tb-traffic TB_BUILD=$(RELEASE_TRAFFIC) TB_TRAFFIC_NETLIST=$(RELEASE_GATES)/logs
 
 # -----------------------------------------------------------------------------
 # Four-state run in Icarus
@@ -315,7 +325,7 @@ release:
 	for name in $(RELEASE_BARS); do bar $$name & done; \
 	$(MAKE) --no-print-directory release-synth > $(RELEASE_DIR)/bars/synth.log 2>&1; \
 	if [ $$? = 0 ]; then \
-	  { bar pnr; bar hold; bar crossings; bar pack; } & bar pins & bar netlist & \
+	  { bar pnr; bar hold; bar crossings; bar pack; } & bar pins & { bar netlist; bar traffic; } & \
 	else \
 	  for name in $(RELEASE_NETLIST_BARS); do skip $$name; done; \
 	fi; \

@@ -30,6 +30,13 @@ TB_VERILATOR  := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
                  -Itb/top
 
+# Line coverage build of the same sources into folder $(1), with a main that
+# writes the coverage of failed runs too
+TB_COVERAGE_BUILD = $(filter-out --binary,$(TB_VERILATOR)) --cc --exe --build --coverage-line \
+                    $(addprefix -I,$(sort $(dir $(TB_RTL_FILES)))) --top-module tb_top \
+                    -Mdir $(1)/obj -o tb_top tb/coverage/coverage_main.cpp \
+                    $(TB_BENCH) $(TB_CELLS) $(TB_RTL_FILES)
+
 # ----------------------------------------------------------------------------
 # Scenarios
 # ----------------------------------------------------------------------------
@@ -52,7 +59,7 @@ TB_SCENARIO_JOBS := 8
 # ----------------------------------------------------------------------------
 TB_BIN := $(TB_BUILD)/top/tb_top
 
-.PHONY: tb-build tb-short tb-long tb-faults tb-checker-test tb-standin
+.PHONY: tb-build tb-short tb-long tb-faults tb-checker-test tb-standin tb-traffic
 
 $(TB_BIN): $(TB_BENCH) $(TB_HEADERS) $(TB_RTL_FILES) $(TB_CELLS)
 	@test -f $(TB_RTL_DIR)/top/beadwork_top.sv || { echo "tb-build: $(TB_RTL_DIR)/top/beadwork_top.sv is missing"; exit 1; }
@@ -187,3 +194,44 @@ tb-slow-drain:
 	  --jobs 1 --time-limit 900 --expect-failure tests/cases/top_fault_power.txt
 	grep -q "rule 3 violated: .* not in SRAM" $(TB_BUILD)/slow_drain/logs/top_fault_power.log
 	@echo "tb-slow-drain: rule 3 rejected the drain past the power-fail bound"
+
+# ----------------------------------------------------------------------------
+# Same traffic in every build of the bench
+# ----------------------------------------------------------------------------
+# The scenarios below run in the normal and the coverage build with
+# +traffic_digest, and every port must offer the same frames in the same
+# order in both. TB_TRAFFIC_NETLIST names the log folder of a netlist run,
+# whose top_basic digest must match too. A copy of top_basic with another
+# seed must be reported as different.
+TB_TRAFFIC         := $(TB_BUILD)/traffic
+TB_TRAFFIC_CASES   := $(addprefix tests/cases/top_,$(addsuffix .txt, basic atomic_retry load))
+TB_TRAFFIC_COMPARE := python3 tb/top/traffic_digest.py
+TB_TRAFFIC_NETLIST ?=
+TB_TRAFFIC_BIN     := $(TB_TRAFFIC)/coverage/obj/tb_top
+
+$(TB_TRAFFIC_BIN): $(TB_BENCH) $(TB_HEADERS) $(TB_RTL_FILES) $(TB_CELLS) tb/coverage/coverage_main.cpp
+	mkdir -p $(TB_TRAFFIC)/coverage
+	$(call TB_COVERAGE_BUILD,$(TB_TRAFFIC)/coverage) > $(TB_TRAFFIC)/coverage/build.log 2>&1 \
+	  || { tail -40 $(TB_TRAFFIC)/coverage/build.log; exit 1; }
+
+tb-traffic: $(TB_BIN) $(TB_TRAFFIC_BIN)
+	rm -rf $(TB_TRAFFIC)/normal $(TB_TRAFFIC)/coverage/logs $(TB_TRAFFIC)/reseeded
+	mkdir -p $(TB_TRAFFIC)/reseeded/cases
+	sed 's/^seed .*/seed 7/' tests/cases/top_basic.txt > $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	! cmp -s tests/cases/top_basic.txt $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_TRAFFIC)/normal --jobs $(TB_JOBS) --time-limit 900 \
+	  --plusarg +traffic_digest $(TB_TRAFFIC_CASES)
+	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_TRAFFIC)/reseeded/logs --jobs 1 --time-limit 900 \
+	  --plusarg +traffic_digest $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	$(TB_RUNNER) --binary $(TB_TRAFFIC_BIN) --logs $(TB_TRAFFIC)/coverage/logs --jobs $(TB_JOBS) \
+	  --time-limit 900 --plusarg +traffic_digest --plusarg +verilator+coverage+file+/dev/null \
+	  $(TB_TRAFFIC_CASES)
+	$(TB_TRAFFIC_COMPARE) --first normal=$(TB_TRAFFIC)/normal --second coverage=$(TB_TRAFFIC)/coverage/logs \
+	  $(notdir $(basename $(TB_TRAFFIC_CASES)))
+	$(TB_TRAFFIC_COMPARE) --first reseeded=$(TB_TRAFFIC)/reseeded/logs --second coverage=$(TB_TRAFFIC)/coverage/logs \
+	  --expect-difference top_basic > $(TB_TRAFFIC)/reseeded/compare.txt 2>&1 \
+	  || { cat $(TB_TRAFFIC)/reseeded/compare.txt; exit 1; }
+	@echo "traffic: the reseeded top_basic is reported as different"
+ifneq ($(TB_TRAFFIC_NETLIST),)
+	$(TB_TRAFFIC_COMPARE) --first normal=$(TB_TRAFFIC)/normal --second netlist=$(TB_TRAFFIC_NETLIST) top_basic
+endif

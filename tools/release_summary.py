@@ -18,6 +18,7 @@ BARS = (
     ("crossings-test", "crossing check catches its planted faults"),
     ("coverage",    "testbench covers at least 90% of the RTL lines"),
     ("netlist",     "basic scenario passes on the synthesized netlist"),
+    ("traffic",     "same traffic in the normal, coverage and netlist builds"),
     ("four-state",  "no unknown control output after reset (Icarus)"),
     ("four-state-test", "four-state run catches its planted unknown"),
     ("long",        "full-length runs hold line rate on both ports"),

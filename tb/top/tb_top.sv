@@ -241,6 +241,7 @@ module tb_top;
   reference_lane reference[2];
   roce_requester requesters[2];
   random_source  random[2];
+  random_source  arp_random[2];
 
   mailbox #(wire_frame) to_fpga[2];
 
@@ -437,10 +438,44 @@ module tb_top;
         sram_at_start[port][which] = sram_count(port, which);
     end
     offered_frames[port]++;
+    digest_frame(port, frame);
     if (frame.fields != null && frame.fields.opcode inside {8'h06, 8'h07, 8'h08, 8'h0A})
       offered_payload[port] += frame.fields.payload.size();
     to_fpga[port].put(frame);
   endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic digest
+  // --------------------------------------------------------------------------
+  // With +traffic_digest every frame offered to a PHY is printed with its
+  // index, length and CRC-32, and each port's running hash follows the
+  // verdict line. The lines of one port come in offer order, while the two
+  // ports interleave as the simulator runs them, so they are compared per
+  // port.
+  bit          digest_on       = $test$plusargs("traffic_digest");
+  longint      digest_count[2] = '{0, 0};
+  logic [63:0] digest_hash[2]  = '{64'hCBF2_9CE4_8422_2325, 64'hCBF2_9CE4_8422_2325};
+
+  function automatic void digest_frame(int port, wire_frame frame);
+    logic [31:0] crc;
+    logic [63:0] word;
+    if (!digest_on)
+      return;
+    crc  = crc32(frame.bytes, 0, frame.bytes.size());
+    word = {crc, 16'(frame.bytes.size()), 14'd0, frame.inject_fcs_error, frame.inject_rx_error};
+    for (int i = 0; i < 8; i++)
+      digest_hash[port] = (digest_hash[port] ^ 64'(word[8*i +: 8])) * 64'h0000_0100_0000_01B3;
+    $display("DIGEST frame port=%0d index=%0d length=%0d crc=%08h fcs_error=%0d rx_error=%0d",
+             port, digest_count[port], frame.bytes.size(), crc, frame.inject_fcs_error,
+             frame.inject_rx_error);
+    digest_count[port]++;
+  endfunction
+
+  final
+    if (digest_on)
+      for (int port = 0; port < 2; port++)
+        $display("DIGEST total port=%0d frames=%0d hash=%016h", port, digest_count[port],
+                 digest_hash[port]);
 
   // 0 clock cycles, 1 write cycles, 2 read cycles of a channel
   function automatic longint sram_count(int channel, int which);
@@ -538,10 +573,14 @@ module tb_top;
   endclass
 
   // Each port draws from its own stream, so that its traffic does not depend
-  // on how the simulator interleaves the two ports' processes.
+  // on how the simulator interleaves the two ports' processes. The ARP
+  // requests sent through a reset draw from a source of their own for the
+  // same reason, because they are sent beside the port's traffic.
   function automatic void seed_ports(longint seed);
-    for (int port = 0; port < 2; port++)
-      random[port] = new(seed ^ (64'h5851_F42D_4C95_7F2D * (port + 1)));
+    for (int port = 0; port < 2; port++) begin
+      random[port]     = new(seed ^ (64'h5851_F42D_4C95_7F2D * (port + 1)));
+      arp_random[port] = new(seed ^ (64'h2545_F491_4F6C_DD1D * (port + 1)));
+    end
   endfunction
 
   function automatic string pick_operation(traffic_settings settings);
@@ -939,7 +978,7 @@ module tb_top;
   // shows the reset over are predicted, so a request reaches the lane within
   // one frame and one status poll of the end of the reset. Each comes from
   // another sender address, so that every reply names its request.
-  int arp_sender = 0;
+  int arp_sender[2] = '{0, 0};
 
   bit arp_streaming[2] = '{0, 0};
 
@@ -947,17 +986,31 @@ module tb_top;
     arp_streaming[port] = 1;
     fork
       begin
-        automatic int stream_port = port;
+        automatic int        stream_port = port;
+        automatic wire_frame request;
         while (arp_streaming[stream_port]) begin
           while (queued(stream_port) >= 2)
             #64;
-          arp_sender = (arp_sender + 1) % 200;
-          enqueue(stream_port, requesters[stream_port].arp_request(port_ip(stream_port),
-                      32'h0A00_0032 + (stream_port << 8) + arp_sender));
+          arp_sender[stream_port] = (arp_sender[stream_port] + 1) % 200;
+          request = stream_arp_request(stream_port, 32'h0A00_0032 + (stream_port << 8)
+                                                    + arp_sender[stream_port]);
+          enqueue(stream_port, request);
         end
       end
     join_none
   endtask
+
+  // The requester draws the ARP tag from the reset's own source. Nothing
+  // waits in between, so no other process sees the swap.
+  function automatic wire_frame stream_arp_request(int port, logic [31:0] sender);
+    random_source traffic_source;
+    wire_frame    request;
+    traffic_source = requesters[port].random;
+    requesters[port].random = arp_random[port];
+    request = requesters[port].arp_request(port_ip(port), sender);
+    requesters[port].random = traffic_source;
+    return request;
+  endfunction
 
   // A register of the lane read during the handshake returns its value or
   // 0xDEAD_BEEF, and the bus answers the next read on time.
