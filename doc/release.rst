@@ -319,15 +319,16 @@ check never matched a read cannot pass.
 ``release-traffic`` runs ``make tb-traffic`` with its builds in
 ``build/release/traffic/`` (beadwork-rnic Testbench, section 6.5). The
 normal and the line coverage build each run ``top_basic``,
-``top_atomic_retry`` and ``top_load`` with ``+traffic_digest``, and
-``tb/top/traffic_digest.py`` compares the frames that each port offers in
-the two builds. The ``top_basic`` digest of the netlist smoke test is
-compared with the normal build's as well, and the bar fails when the
-netlist log is missing, so it runs after ``release-netlist``. A copy of
-``top_basic`` with another seed must be reported as different. These
-scenarios refuse no request and reset no lane, so the traffic they offer
-does not depend on the response times of the design, and any difference
-comes from the bench.
+``top_atomic_retry``, ``top_load`` and ``top_lane_reset`` with
+``+traffic_digest``, and ``tb/top/traffic_digest.py`` compares the frames
+that each port offers in the two builds. The ``top_basic`` digest of the
+netlist smoke test is compared with the normal build's as well, and the bar
+fails when the netlist log is missing, so it runs after
+``release-netlist``. A copy of ``top_basic`` with another seed must be
+reported as different. ``top_basic`` refuses no request and resets no lane,
+so the traffic it offers does not depend on the response times of the
+design, and a difference between the RTL and the netlist comes from the
+bench.
 
 The comparison is left out of CI, which already runs close to its aim of
 twenty minutes, because it needs a line coverage build of the bench of its

@@ -665,10 +665,13 @@ and no QP is refused. The cases below still depend on timing.
 * A COMPARE SWAP that uses the pair's predicted value reads the reference
   model, which a frame delivered in the same time step may change first.
 
-``make tb-traffic`` runs ``top_basic``, ``top_atomic_retry`` and
-``top_load`` in the normal build and in a line coverage build made as for
-the coverage bar of the release, and compares the digests of each. None
-of the three refuses a request or resets a lane, and ``top_basic`` is the
+``make tb-traffic`` runs ``top_basic``, ``top_atomic_retry``, ``top_load``
+and ``top_lane_reset`` in the normal build and in a line coverage build made
+as for the coverage bar of the release, and compares the digests of each.
+The first three refuse no request and reset no lane, so their traffic would
+be the same with any design timing. ``top_lane_reset`` pauses its ports for
+as long as the lane resets take, but both builds simulate the same RTL, and
+it covers the ARP requests sent beside the traffic. ``top_basic`` is the
 netlist smoke scenario, so its digest is also compared with the netlist
 run's when ``TB_TRAFFIC_NETLIST`` names that run's log folder. The target
 then runs a copy of ``top_basic`` with seed 7 in the normal build and
@@ -885,6 +888,39 @@ minutes with eight at a time, depending on the load.
   core reset, at power-up and after the PLL B loss, and every predicted
   response is answered after both lock losses and the lane resets.
 * No scenario reports a rule of the ordering checker.
+
+The runs below were made on the tree that added the traffic digest and the
+pin check of section 4.5, on a loaded machine. The last row ran the runner
+by hand on every short scenario with ``+traffic_digest`` and
+``+pin_atomics``, in the normal build and in the coverage build of
+``make tb-traffic``. Of these rows the checker, ``tb-early-atomic`` and
+``tb-short`` run again in CI. The wall times of ``tb-short``, ``tb-standin``
+and ``tb-faults`` leave out the build.
+
+============================== ================================================== ==========
+Run                            Result                                             Wall time
+============================== ================================================== ==========
+``make tb-checker-test``       28 passed, 0 failed                                1 min
+``make tb-short``              24 passed, 0 failed, six at a time                 3 min
+``make tb-standin``            22 passed, 0 failed                                1 min
+``make tb-faults``             11 passed, 0 failed                                31 s
+``make tb-early-atomic``       passed, rule 2 reported at the append, and with    7 min
+                               ``+pin_atomics`` at the read of the pair at the
+                               SRAM pins 64 ns earlier
+``make release-netlist``       ``top_basic`` passed on the synthesized netlist,   18 min
+                               5 atomics, each read at the SRAM pins
+``make release-traffic``       4 scenarios with the same traffic in the normal    13 min
+                               and coverage builds, ``top_basic`` the same in
+                               the netlist, reseeded copy reported as different
+every short scenario, both     24 passed in each build, the same traffic in all   3 and 7 min
+builds                         24, 3,356 of 3,408 atomics read their pair at the
+                               SRAM pins and the others followed a queued entry
+                               of their pair
+============================== ================================================== ==========
+
+The netlist bench took 17 minutes to build with six compile jobs, and
+``top_basic`` ran on it in 65 s. The two benches of ``release-traffic``
+took 11 minutes side by side, and its runs 2 minutes.
 
 The full-length runs are recorded in the Line-Rate Run Record. They were
 made by hand, one binary run per scenario, on the RTL of commit 76d0b1e

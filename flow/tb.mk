@@ -204,7 +204,7 @@ tb-slow-drain:
 # whose top_basic digest must match too. A copy of top_basic with another
 # seed must be reported as different.
 TB_TRAFFIC         := $(TB_BUILD)/traffic
-TB_TRAFFIC_CASES   := $(addprefix tests/cases/top_,$(addsuffix .txt, basic atomic_retry load))
+TB_TRAFFIC_CASES   := $(addprefix tests/cases/top_,$(addsuffix .txt, basic atomic_retry load lane_reset))
 TB_TRAFFIC_COMPARE := python3 tb/top/traffic_digest.py
 TB_TRAFFIC_NETLIST ?=
 TB_TRAFFIC_BIN     := $(TB_TRAFFIC)/coverage/obj/tb_top
