@@ -42,6 +42,7 @@ File                                Content
 ``tb/top/reset_checks.svh``         first access after each reset, drain backlog (section 9.2)
 ``tb/top/beadwork_standin.sv``      behavioural responder for the bench self-test (section 8)
 ``tb/top/run_scenarios.py``         runner of scenario files
+``tb/top/traffic_digest.py``        comparison of the traffic digests of two builds (section 6.5)
 ``tb/top/plant_fault.py``           textual fault planted in a copy of the design (section 8.3)
 ``tb/models/packet_pkg.sv``         Ethernet, IPv4, UDP and RoCEv2 encoder and decoder
 ``tb/models/roce_requester_pkg.sv`` requester model and random source
@@ -301,6 +302,12 @@ Probe                              Clock        Meaning
 ``dispatch_psn[23:0]``             core clock   its PSN
 ================================== ============ ==================================================
 
+Synthesis removes ``dispatch_atomic``, because nothing in the design reads
+it. A probe header that sets ``TB_PROBE_DISPATCH_ATOMIC_BOUND`` low, as
+the netlist bench's does, leaves the flag unchecked, and the checker then
+judges each atomic at the SRAM pins (section 4.5). ``+pin_atomics`` turns
+that check on in a build that has the flag as well.
+
 While ``TB_PROBES_BOUND`` is 0 the checker reports the probes as unbound
 and every scenario fails.
 
@@ -406,6 +413,11 @@ ATOMIC WRITE response                accept       READ RESPONSE ONLY named as an
 empty response answering nothing     error        READ RESPONSE ONLY that answers no request
 byte identity ambiguous              error        three outstanding writes of a byte, first and third alike
 write dispatched as an atomic        error        the atomic probe high for a WRITE
+pin read after the flush holds       accept       without the atomic flag, the atomic's pair read at
+                                                  the SRAM pins after the FLUSH's write is in SRAM
+pin read ahead of a pending flush    rule 2       the same read before that write, appended after it
+atomic without a pin read            error        an atomic stored with no read of its pair
+atomic forwarded from the queue      accept       an atomic behind a queued WRITE of its pair, no read
 drain within the bound               accept       write in SRAM 5 µs after the fall
 drain past the bound                 rule 3       write in SRAM 25 µs after the fall
 frame after the latch                rule 3       response starting 3 µs after the fall
@@ -415,6 +427,31 @@ Gray counter stepping                accept       Gray count of one step per clo
 binary counter rejected              reject       binary count
 Gray counter cleared in reset        accept       jump to zero while ``rst`` is high
 ==================================== ============ ====================================================
+
+4.5 Atomics at the SRAM pins
+----------------------------
+
+The atomic engine takes the original value of its pair from the SRAM,
+unless an unretired entry of the write queue overlaps the pair, and a
+plain WRITE never reads the SRAM. Each atomic therefore shows a read of
+both words of its pair at the SRAM pins while it runs, before its own
+entry is appended and written. The checker matches a read of an even word
+at the pins with the oldest dispatched atomic of that pair that has no
+read yet, and applies rule 2 at that moment, so an atomic that starts
+before an earlier FLUSH of its lane holds is rejected at the pins without
+any probe. An atomic that reaches the SRAM, or completes through its empty
+entry, without such a read is an error, unless an earlier write or atomic
+that overlaps the pair had not yet placed all of its bytes in the SRAM
+when the atomic was dispatched. The whole entry counts, because an entry
+stays in the queue until its last word is written, and the engine takes
+the pair from such an entry even when the words of the pair are already
+in the SRAM.
+
+The summary line of the checker gives the number of atomics read at the
+pins. The check cannot tell the read of an atomic from a READ fetch of the
+same pair after the atomic's dispatch, and it does not apply rule 2 to an
+atomic that took its pair from the queue. Rule 2 is still judged at the
+append probe for every atomic.
 
 5 Gray-Code Step Checker
 ========================
@@ -501,7 +538,10 @@ are drawn from ``sizes``, offsets from the first ``window`` bytes of the
 region, and ``ackreq`` and ``vlan`` are percentages. Each port draws from
 its own random stream, seeded from the scenario's seed and the port number,
 so the draws of one port do not depend on the order in which the simulator
-runs the two ports' processes. The operations are listed below.
+runs the two ports' processes. The ARP requests that flow through a reset
+(section 6.1) come from a second stream per port and count their sender
+addresses per port, because they are sent beside the port's own stream.
+The operations are listed below.
 
 ============ ================================================================================
 Operation    Content
@@ -540,7 +580,9 @@ their own clock offsets of up to 100 ppm.
 =========================== =================================================================
 Scenario                    Content
 =========================== =================================================================
-``top_basic``               WRITE and FLUSH per port, both placements and selectivities, ARP
+``top_basic``               WRITE and FLUSH per port, both placements and selectivities,
+                            COMPARE SWAP, FETCH ADD and ATOMIC WRITE behind pending FLUSHes,
+                            a retry per port, ARP
 ``top_multi_packet``        FIRST, MIDDLE and LAST at unaligned addresses and lengths
 ``top_short_frames``        1 to 16-byte WRITEs back to back, zero-length WRITEs, VLAN
 ``top_crc_errors``          FCS errors, RX_ER and bad ICRC among WRITEs
@@ -617,6 +659,47 @@ Scenario                   Content
                            every response within 200 µs
 ========================== ===============================================================
 
+6.5 Traffic digest
+------------------
+
+With ``+traffic_digest`` the bench prints one line for every frame offered
+to a PHY, with its port, its index on that port, its length, the CRC-32 of
+its bytes and its FCS and RX_ER faults. When the run ends it prints the
+number of frames and a running hash of each port. The lines of one port
+come in the order offered, and the two ports interleave as the simulator
+runs them, so ``tb/top/traffic_digest.py`` compares the two ports apart.
+It fails on any difference, on a run without a PASS verdict, on a line it
+cannot parse, on a missing total, on a hash that does not match its lines
+and on a port that offered no frame.
+
+What a port offers is decided by its own processes. It does not depend on
+the design as long as the scenario runs one process per port at a time
+and no QP is refused. The cases below still depend on timing.
+
+* A refused request takes its QP out of use until its NAK and every earlier
+  response have arrived, so the QPs drawn afterwards follow the design's
+  response times (``top_access_errors``).
+* A paused port keeps drawing operations once per microsecond, and a pause
+  lasts until STATUS shows the reset over, so the draws follow the design's
+  reset time (lane reset, board reset, power fail and PLL loss scenarios).
+* A directed command, a ``spin`` or a second ``traffic`` stream on a port
+  whose stream is still running enqueue frames in the order in which the
+  simulator resumes the two processes. No scenario does so today.
+* A COMPARE SWAP that uses the pair's predicted value reads the reference
+  model, which a frame delivered in the same time step may change first.
+
+``make tb-traffic`` runs ``top_basic``, ``top_atomic_retry``, ``top_load``
+and ``top_lane_reset`` in the normal build and in a line coverage build made
+as for the coverage bar of the release, and compares the digests of each.
+The first three refuse no request and reset no lane, so their traffic would
+be the same with any design timing. ``top_lane_reset`` pauses its ports for
+as long as the lane resets take, but both builds simulate the same RTL, and
+it covers the ARP requests sent beside the traffic. ``top_basic`` is the
+netlist smoke scenario, so its digest is also compared with the netlist
+run's when ``TB_TRAFFIC_NETLIST`` names that run's log folder. The target
+then runs a copy of ``top_basic`` with seed 7 in the normal build and
+passes only when the comparison reports it as different.
+
 7 Make Targets
 ==============
 
@@ -640,6 +723,7 @@ Target                   Action
 ``tb-early-flush``       rule 1 against a fault planted in a copy of the design (section 8.3)
 ``tb-early-atomic``      rule 2 against a fault planted in a copy of the design
 ``tb-slow-drain``        rule 3 against a fault planted in a copy of the design
+``tb-traffic``           the same traffic in the normal and coverage builds (section 6.5)
 ======================== ======================================================================
 
 Logs are kept in ``build/tb/``, one per scenario. A scenario prints
@@ -705,8 +789,10 @@ Target              Fault in the copy                        Scenario           
 =================== ======================================== ============================== ==========================
 ``tb-early-flush``  the flush table compares a persistence   ``top_fault_flush``            ``rule 1 violated``
                     FLUSH with the visible sequence
-``tb-early-atomic`` the sequencer's atomic dispatch no       ``top_fault_atomic``           ``rule 2 violated``
-                    longer waits for ``flushes_pending``
+``tb-early-atomic`` the sequencer's atomic dispatch no       ``top_fault_atomic``           ``rule 2 violated``, and
+                    longer waits for ``flushes_pending``                                    with ``+pin_atomics`` at
+                                                                                            the read of the pair at
+                                                                                            the SRAM pins
 ``tb-slow-drain``   the SRAM port starts a new write entry   ``top_fault_power``            ``rule 3 violated``, a
                     only once in 256 SRAM cycles                                            write not in SRAM
 =================== ======================================== ============================== ==========================
@@ -885,6 +971,39 @@ minutes with eight at a time, depending on the load.
   core reset, at power-up and after the PLL B loss, and every predicted
   response is answered after both lock losses and the lane resets.
 * No scenario reports a rule of the ordering checker.
+
+The runs below were made on the tree that added the traffic digest and the
+pin check of section 4.5, on a loaded machine. The last row ran the runner
+by hand on every short scenario with ``+traffic_digest`` and
+``+pin_atomics``, in the normal build and in the coverage build of
+``make tb-traffic``. Of these rows the checker, ``tb-early-atomic`` and
+``tb-short`` run again in CI. The wall times of ``tb-short``, ``tb-standin``
+and ``tb-faults`` leave out the build.
+
+============================== ================================================== ==========
+Run                            Result                                             Wall time
+============================== ================================================== ==========
+``make tb-checker-test``       28 passed, 0 failed                                1 min
+``make tb-short``              24 passed, 0 failed, six at a time                 3 min
+``make tb-standin``            22 passed, 0 failed                                1 min
+``make tb-faults``             11 passed, 0 failed                                31 s
+``make tb-early-atomic``       passed, rule 2 reported at the append, and with    7 min
+                               ``+pin_atomics`` at the read of the pair at the
+                               SRAM pins 64 ns earlier
+``make release-netlist``       ``top_basic`` passed on the synthesized netlist,   18 min
+                               5 atomics, each read at the SRAM pins
+``make release-traffic``       4 scenarios with the same traffic in the normal    13 min
+                               and coverage builds, ``top_basic`` the same in
+                               the netlist, reseeded copy reported as different
+every short scenario, both     24 passed in each build, the same traffic in all   3 and 7 min
+builds                         24, 3,356 of 3,408 atomics read their pair at the
+                               SRAM pins and the others followed a queued entry
+                               of their pair
+============================== ================================================== ==========
+
+The netlist bench took 17 minutes to build with six compile jobs, and
+``top_basic`` ran on it in 65 s. The two benches of ``release-traffic``
+took 11 minutes side by side, and its runs 2 minutes.
 
 The full-length runs are recorded in the Line-Rate Run Record. They were
 made by hand, one binary run per scenario, on the RTL of commit 76d0b1e

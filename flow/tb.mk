@@ -30,6 +30,13 @@ TB_VERILATOR  := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
                  -Itb/top
 
+# Line coverage build of the same sources into folder $(1), with a main that
+# writes the coverage of failed runs too
+TB_COVERAGE_BUILD = $(filter-out --binary,$(TB_VERILATOR)) --cc --exe --build --coverage-line \
+                    $(addprefix -I,$(sort $(dir $(TB_RTL_FILES)))) --top-module tb_top \
+                    -Mdir $(1)/obj -o tb_top tb/coverage/coverage_main.cpp \
+                    $(TB_BENCH) $(TB_CELLS) $(TB_RTL_FILES)
+
 # ----------------------------------------------------------------------------
 # Scenarios
 # ----------------------------------------------------------------------------
@@ -52,7 +59,7 @@ TB_SCENARIO_JOBS := 8
 # ----------------------------------------------------------------------------
 TB_BIN := $(TB_BUILD)/top/tb_top
 
-.PHONY: tb-build tb-short tb-long tb-faults tb-checker-test tb-standin
+.PHONY: tb-build tb-short tb-long tb-faults tb-checker-test tb-standin tb-traffic
 
 $(TB_BIN): $(TB_BENCH) $(TB_HEADERS) $(TB_RTL_FILES) $(TB_CELLS)
 	@test -f $(TB_RTL_DIR)/top/beadwork_top.sv || { echo "tb-build: $(TB_RTL_DIR)/top/beadwork_top.sv is missing"; exit 1; }
@@ -152,7 +159,8 @@ tb-early-flush:
 
 # The sequencer of the copy dispatches an atomic without waiting for the
 # pending flushes of its lane. The run passes only when the checker reports
-# its second rule.
+# its second rule, and a second run must report it from the atomic's read at
+# the SRAM pins alone, as the netlist bench judges it.
 TB_ATOMIC_RTL := $(TB_BUILD)/early_atomic/rtl
 
 .PHONY: tb-early-atomic
@@ -165,7 +173,11 @@ tb-early-atomic:
 	$(TB_RUNNER) --binary $(TB_BUILD)/early_atomic/top/tb_top --logs $(TB_BUILD)/early_atomic/logs \
 	  --jobs 1 --time-limit 900 --expect-failure tests/cases/top_fault_atomic.txt
 	grep -q "rule 2 violated" $(TB_BUILD)/early_atomic/logs/top_fault_atomic.log
-	@echo "tb-early-atomic: rule 2 rejected the atomic run ahead of a pending flush"
+	$(TB_RUNNER) --binary $(TB_BUILD)/early_atomic/top/tb_top --logs $(TB_BUILD)/early_atomic/logs \
+	  --jobs 1 --time-limit 900 --expect-failure --plusarg +pin_atomics tests/cases/top_fault_atomic.txt
+	grep -q "rule 2 violated: .* read its pair at the SRAM pins ahead of" \
+	  $(TB_BUILD)/early_atomic/logs/top_fault_atomic.pin_atomics.log
+	@echo "tb-early-atomic: rule 2 rejected the atomic run ahead of a pending flush, at the append and at the SRAM pins"
 
 # The SRAM port of the copy starts a new write entry only once in 256 SRAM
 # cycles, so the credits no longer bound the drain. The entry's start is
@@ -190,3 +202,44 @@ tb-slow-drain:
 	  --jobs 1 --time-limit 900 --expect-failure tests/cases/top_fault_power.txt
 	grep -q "rule 3 violated: .* not in SRAM" $(TB_BUILD)/slow_drain/logs/top_fault_power.log
 	@echo "tb-slow-drain: rule 3 rejected the drain past the power-fail bound"
+
+# ----------------------------------------------------------------------------
+# Same traffic in every build of the bench
+# ----------------------------------------------------------------------------
+# The scenarios below run in the normal and the coverage build with
+# +traffic_digest, and every port must offer the same frames in the same
+# order in both. TB_TRAFFIC_NETLIST names the log folder of a netlist run,
+# whose top_basic digest must match too. A copy of top_basic with another
+# seed must be reported as different.
+TB_TRAFFIC         := $(TB_BUILD)/traffic
+TB_TRAFFIC_CASES   := $(addprefix tests/cases/top_,$(addsuffix .txt, basic atomic_retry load lane_reset))
+TB_TRAFFIC_COMPARE := python3 tb/top/traffic_digest.py
+TB_TRAFFIC_NETLIST ?=
+TB_TRAFFIC_BIN     := $(TB_TRAFFIC)/coverage/obj/tb_top
+
+$(TB_TRAFFIC_BIN): $(TB_BENCH) $(TB_HEADERS) $(TB_RTL_FILES) $(TB_CELLS) tb/coverage/coverage_main.cpp
+	mkdir -p $(TB_TRAFFIC)/coverage
+	$(call TB_COVERAGE_BUILD,$(TB_TRAFFIC)/coverage) > $(TB_TRAFFIC)/coverage/build.log 2>&1 \
+	  || { tail -40 $(TB_TRAFFIC)/coverage/build.log; exit 1; }
+
+tb-traffic: $(TB_BIN) $(TB_TRAFFIC_BIN)
+	rm -rf $(TB_TRAFFIC)/normal $(TB_TRAFFIC)/coverage/logs $(TB_TRAFFIC)/reseeded
+	mkdir -p $(TB_TRAFFIC)/reseeded/cases
+	sed 's/^seed .*/seed 7/' tests/cases/top_basic.txt > $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	! cmp -s tests/cases/top_basic.txt $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_TRAFFIC)/normal --jobs $(TB_JOBS) --time-limit 900 \
+	  --plusarg +traffic_digest $(TB_TRAFFIC_CASES)
+	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_TRAFFIC)/reseeded/logs --jobs 1 --time-limit 900 \
+	  --plusarg +traffic_digest $(TB_TRAFFIC)/reseeded/cases/top_basic.txt
+	$(TB_RUNNER) --binary $(TB_TRAFFIC_BIN) --logs $(TB_TRAFFIC)/coverage/logs --jobs $(TB_JOBS) \
+	  --time-limit 900 --plusarg +traffic_digest --plusarg +verilator+coverage+file+/dev/null \
+	  $(TB_TRAFFIC_CASES)
+	$(TB_TRAFFIC_COMPARE) --first normal=$(TB_TRAFFIC)/normal --second coverage=$(TB_TRAFFIC)/coverage/logs \
+	  $(notdir $(basename $(TB_TRAFFIC_CASES)))
+	$(TB_TRAFFIC_COMPARE) --first reseeded=$(TB_TRAFFIC)/reseeded/logs --second coverage=$(TB_TRAFFIC)/coverage/logs \
+	  --expect-difference top_basic > $(TB_TRAFFIC)/reseeded/compare.txt 2>&1 \
+	  || { cat $(TB_TRAFFIC)/reseeded/compare.txt; exit 1; }
+	@echo "traffic: the reseeded top_basic is reported as different"
+ifneq ($(TB_TRAFFIC_NETLIST),)
+	$(TB_TRAFFIC_COMPARE) --first normal=$(TB_TRAFFIC)/normal --second netlist=$(TB_TRAFFIC_NETLIST) top_basic
+endif
