@@ -43,7 +43,9 @@
   wire [1:0]      probe_tx_enable      = {rgmii1_tx_ctl, rgmii0_tx_ctl};
 
   // Lane
-  wire [1:0]      probe_lane_stop      = {`TB_PROBE_LANE(1).lane_stop, `TB_PROBE_LANE(0).lane_stop};
+  // the sequencer's copy of the stop, equal to every other copy
+  wire [1:0]      probe_lane_stop      = {`TB_PROBE_LANE(1).lane_stop_copy[0],
+                                          `TB_PROBE_LANE(0).lane_stop_copy[0]};
   wire [1:0]      probe_command_ready  = {`TB_PROBE_LANE(1).checked_command_ready,
                                           `TB_PROBE_LANE(0).checked_command_ready};
   wire [1:0]      probe_sequencer_stop = {`TB_PROBE_LANE(1).sequencer.stop,
