@@ -299,11 +299,16 @@ which the bus accepts it. An event in that cycle is counted by the next
 read.
 
 The wait of a FLUSH runs from the cycle in which its coverage query
-finishes to the cycle in which its placement is reached, so a FLUSH that
-finds no live range waits zero cycles. A FLUSH with placement type 3 counts
-as persistence. Word k of a histogram (k = 0 to 15) counts the completed
-FLUSHes whose wait w falls in the bin below. The counts are 32 bits wide and
-wrap.
+finishes to the cycle in which its placement is reached, or to the second
+cycle after its response entry is taken when that comes later, so the time
+that a FLUSH spends after its query waiting for a response entry or a
+pending-flush slot is counted. A FLUSH that finds no live range waits zero
+cycles. Placement type 1 counts as global visibility, and types 2 and 3
+count as persistence. Word k of a histogram (k = 0 to 15) counts the
+completed FLUSHes whose wait w falls in the bin below. The counts are 32
+bits wide and wrap. Which FLUSHes are counted, and how the wait relates to
+the frames at the pins, is given in the beadwork-rnic Management document,
+section 6.3.
 
 ========= ================================= ==============================
 Word      Wait w in core cycles             Wait in time

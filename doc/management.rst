@@ -362,6 +362,97 @@ and the bus read each need a read port in the same cycle, and a DP16KD
 with 32-bit words has only one, so the same scheme would take two EBRs per
 port.
 
+The sequencer of each lane reports one pulse for every FLUSH that it
+executes and whose placement is reached, a new FLUSH as well as a duplicate
+that is executed again (Specification, section 11.2). Its placement type
+decides the histogram, type 1 global visibility and types 2 and 3
+persistence. The reports and their waits are listed below.
+
+=================================== ============================================ ==============
+FLUSH                               Reported                                     Wait
+=================================== ============================================ ==============
+no live range, or range selectivity three cycles after its response is pushed    0
+with DMA length 0                   into the response queue
+live range                          two cycles after the pending-flush table     counted, see
+                                    finds it complete                            below
+=================================== ============================================ ==============
+
+The wait of a FLUSH with a live range runs from the cycle of its query's
+``done`` to the first cycle, from the second cycle after its response is
+pushed on, in which its placement is reached. It therefore includes the
+cycles in which the FLUSH waits after its query for a free response entry
+or a free slot of the pending-flush table, while a FLUSH without a live
+range is reported with a wait of zero however long it waited for its entry.
+
+No report is made for a FLUSH refused with a NAK, for a duplicate dropped
+by its region check, for a FLUSH dropped by a stopped or failed lane before
+its response is pushed, for a pending FLUSH removed by a lane clear or a
+reset of the core clock domain or held by a failed lane, and for a report
+that a lane clear meets in its three-cycle delay. A report does not wait
+for the response to leave, so every FLUSH answered on the wire has been
+counted, but a counted FLUSH can go unanswered in three cases. A lane reset
+discards the responses still queued. After a power fail the pending-flush
+table still reports the FLUSHes whose writes the drain retires, while no
+response frame is started. A reset of the transmit clock domain discards
+the frames in the transmit FIFO.
+
+The wait at the pins, P, is taken from the end of the last FCS nibble of
+the FLUSH on the receive pins to the rising TXC edge that carries the first
+preamble nibble of its response. It holds the wait w in core cycles of
+period T, a fixed latency L and the time Q for which the FLUSH or its
+response queued behind other work::
+
+   P = L + w T + Q,    Lmin <= L <= Lmax,    Q >= 0
+
+so that ``Lmin + w T <= P`` always, and ``P <= Lmax + w T`` when nothing
+queued. The path of a FLUSH without VLAN tag and its components are listed
+below. The cycle counts come from the RTL and were confirmed in simulation
+on single FLUSHes.
+
+=============================================== ================================== ==================
+Step                                            Clock                              Time
+=============================================== ================================== ==================
+Last FCS nibble to the frame commit             receive, IDDR, input flop, commit  26 ns
+Commit to the first beat at the parser          two-flop synchronizer, FIFO read,  6T plus 0 to T
+                                                skid buffer, lane stage
+First to last beat of the 20-beat frame         core                               19T
+Last beat to the sequencer's acceptance         parser 2, transport and region     15T
+                                                table 13
+Acceptance to the query's ``done``              range tracker                      12T
+``done`` to the push, no live range             sequencer                          2T
+Push to the first response beat                 response queue 8, egress 4,        15T
+                                                others 3
+Placement reached to the first response beat    flush table 3, as above 13         16T
+First to last beat of the 16-beat response      core                               15T
+Last beat to the first preamble nibble at TXC   two-flop synchronizer, framer,     40 to 48 ns
+                                                ODDR, in the transmit clock
+=============================================== ================================== ==================
+
+A FLUSH of range selectivity with DMA length 0 makes no query, which gives
+the shortest path, 66T after the first beat. A FLUSH with a live range takes
+77T plus its wait, and one without 78T. The bounds are listed below, with
+T = 11.11 ns.
+
+=============================== ============ ================================================
+Bound                           Value        Composition
+=============================== ============ ================================================
+Lmin                            866.0 ns     26 ns + 6T + 66T + 40 ns
+Lmax                            1,070.9 ns   26 ns + 7T + 78T + 48 ns, one core cycle of a
+                                             scrub step's decision, two for a VLAN tag, one
+                                             core and one transmit cycle for a metastable
+                                             first synchronizer flop
+=============================== ============ ================================================
+
+Q is not bounded by the design. Ahead of the query the FLUSH waits in the
+receive FIFO, the parser, the transport and the sequencer behind earlier
+requests, and a range tracker that owes a scrub step delays it by up to
+11 cycles. After the report its response waits behind the earlier
+responses of its QP, behind older ready responses of other QPs and behind
+the frame on the wire. The pins therefore bound the wait from above at
+every FLUSH, and from below only where nothing queued. Single FLUSHes gave
+P from 872.3 to 879.6 ns without a query and from 1,001.7 to 1,017.1 ns
+with a query and no live range.
+
 7 MDIO
 ======
 

@@ -34,6 +34,7 @@ File                                Content
 =================================== ==========================================================
 ``tb/top/tb_top.sv``                bench top, scenario interpreter, traffic, events, verdict
 ``tb/top/reference_model_pkg.sv``   reference model of one lane
+``tb/top/flush_statistics.svh``     flush wait statistics read and checked against the pins
 ``tb/top/ordering_checker.sv``      ordering checker
 ``tb/top/ordering_checker_test.sv`` synthetic traces for the ordering checker
 ``tb/top/gray_step_checker.sv``     one-step checker for a Gray-coded register
@@ -275,6 +276,59 @@ channels must still hold its power-up value. A pair left open by an atomic
 of unknown outcome may hold any value. Every changed word must hold good
 parity.
 
+3.7 Flush wait statistics
+-------------------------
+
+The reference model keeps a record of every FLUSH response that it matches,
+with the end of the request on the receive pins and the start of the
+response on the transmit pins, and counts the FLUSHes whose response an
+event made optional and that never came. These are the open FLUSHes, which
+the design may or may not have counted (beadwork-rnic Management, section
+6.3). A board reset or a PLL B loss clears the statistics, so the model
+then drops its records and counts, and records no response to a FLUSH
+requested before the reset.
+
+At the end of every scenario, after the final FLUSHes and the quiet, the
+bench reads the flush wait maximum and both histograms of each port over
+the SPI link, 66 reads that take about 490 µs. For each answered FLUSH it
+takes the pin wait P and the bounds of the Management document, section
+6.3, and derives its range of waits and so of words. The upper wait is
+``floor((P - Lmin) / T)``. The lower wait is ``ceil((P - Lmax) / T)`` for an
+unqueued FLUSH and zero for any other. A FLUSH is taken as unqueued when no
+frame arrived at its receive pins and none left its transmit pins in the
+30 µs before it, and none left from then until its response. The 30 µs
+cover the credit wait of a WRITE ahead of it, which the drain credits bound
+to 27.3 µs.
+
+The checks are listed below. A scenario without open FLUSHes is checked
+exactly, and the bench prints ``exact`` or ``bounded by N open FLUSHes`` for
+each port.
+
+================================ ================================================================
+Check                            Rule
+================================ ================================================================
+counts and words                 each answered FLUSH takes one count of its histogram in a word
+                                 of its range, and the counts left over are no more than the
+                                 open FLUSHes of that placement type
+maximum and words                the maximum lies in the highest word that holds a count, and is
+                                 zero when both histograms are empty
+maximum and pins                 the maximum is at least the largest lower wait, and at most the
+                                 largest upper wait when no FLUSH was left open
+reads while FLUSHes complete     a read returns no less than the read of the same word before it,
+                                 no more than the final read, and no less than the answered
+                                 FLUSHes whose range is that word alone and whose response
+                                 started before the read's frame
+highest word                     ``expect_flush_word`` names a word that the highest count of a
+                                 histogram must reach
+================================ ================================================================
+
+The counts are placed on the words in order of word, each taking the
+answered FLUSH with the lowest upper word among those that fit, which
+places as many FLUSHes as any assignment can. The pins bound every wait from
+above but bound it from below only for unqueued FLUSHes, and those wait
+little, so a fault that moves a wait into a lower word is seen only when it
+moves the highest wait and so disagrees with the maximum.
+
 4 Ordering Checker
 ==================
 
@@ -470,7 +524,13 @@ Command             Arguments                                     Action
                                                                   lane resets, provision (section 9.2)
 ``expect_rate``     ``port percent``                              placed share of the offered payload
 ``max_latency_us``  one number                                    bound on any request-to-response time
-``finish``                                                        final FLUSHes, quiet, comparison, verdict
+``flush_statistics`` ``port sweeps first last``                   reads of flush wait words 0 to 15 (global
+                                                                  visibility), 16 to 31 (persistence) and
+                                                                  32 (maximum) in the background
+``expect_flush_word`` ``port placement at_least``                 lowest word that the highest count of a
+                                                                  histogram must reach
+``finish``                                                        final FLUSHes, quiet, comparison, flush
+                                                                  wait statistics, verdict
 =================== ============================================= ==========================================
 
 During a lane reset and the recovery from a power fail, ARP requests from
@@ -566,6 +626,10 @@ Scenario                    Content
 ``top_read_backlog``        eight READs of 16 KiB on port 0 ahead of WRITEs with AckReq and
                             FLUSHes of two other QPs, more READs than the read engine has
                             jobs (DR-24)
+``top_flush_wait_bins``     FLUSHes of both placement types held after their query by a
+                            response queue that a READ of 16 or 8 KiB and 31 ACKs behind it
+                            fill, so that their waits reach the high words
+``top_flush_wait_reads``    flush wait words read while FLUSHes complete on both ports
 =========================== =================================================================
 
 6.4 Long runs
@@ -608,9 +672,11 @@ Target                   Action
                          (``TB_RTL_DIR`` names another copy of the design)
 ``tb-short``             the scenarios of section 6.3, eight at a time
 ``tb-long``              the scenarios of section 6.4
+``tb-flush-waits``       ``top_flush_wait_bins``, ``top_flush_wait_reads`` and ``top_basic``,
+                         the check of the planted faults in the statistics block
 ``tb-checker-test``      the synthetic traces of section 4.4
 ``tb-standin``           the scenarios of section 6.3 on the stand-in of section 8, except
-                         ``top_pll_loss``
+                         ``top_pll_loss``, ``top_management`` and ``top_flush_wait_bins``
 ``tb-faults``            the planted faults of section 8.2, or a copy of the design
                          named by ``TB_FAULT_RTL_DIR``
 ``tb-early-flush``       rule 1 against a fault planted in a copy of the design (section 8.3)
@@ -640,7 +706,9 @@ an occasional read followed by two turnaround cycles, probe points and a
 Gray-coded retired sequence. It
 holds an atomic until every earlier FLUSH of its lane holds, writes the
 pair or appends an empty entry, and sends a READ once the writes before it
-have retired, with data from what it has written to the SRAM.
+have retired, with data from what it has written to the SRAM. It counts
+every FLUSH response that it starts in word 0 of its flush wait
+histograms, with a maximum of zero.
 ``+define+TB_STANDIN`` selects it together with its probe paths.
 
 8.2 Planted faults
@@ -707,8 +775,9 @@ The bench covers the RoCEv2 WRITE, FLUSH, READ, COMPARE SWAP, FETCH ADD,
 ATOMIC WRITE, SEND and ARP traffic of section 6 with its errors and
 retries, the clock offsets and drift of both ports, cable pulls, lane
 resets, board resets, PLL lock losses and power fails, and the register,
-MDIO and flash paths of the management block. No scenario reads the
-statistics window.
+MDIO and flash paths of the management block. Every scenario reads the
+flush wait words of the statistics window at its end (section 3.7). No
+scenario reads the event counters.
 
 9.2 Resets
 ----------

@@ -24,7 +24,7 @@ TB_MODELS     := tb/models/rgmii_phy_model.sv tb/models/zbt_sram_model.sv \
                  tb/models/mdio_phy_model.sv tb/models/spi_flash_model.sv
 TB_CHECKERS   := tb/top/gray_step_checker.sv tb/top/ordering_checker.sv
 TB_BENCH      := $(TB_PACKAGES) $(TB_MODELS) $(TB_CHECKERS) tb/top/tb_top.sv
-TB_HEADERS    := tb/top/probes.svh
+TB_HEADERS    := tb/top/probes.svh tb/top/flush_statistics.svh
 
 TB_VERILATOR  := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
@@ -38,10 +38,12 @@ TB_SHORT_CASES := $(addprefix tests/cases/top_,$(addsuffix .txt, \
                   load cable_pull lane_reset board_reset power_fail \
                   read_sizes read_race read_atomic_pair atomics atomic_flush atomic_retry \
                   failed_compares power_fail_atomic lane_reset_atomic pll_loss management \
-                  read_backlog))
+                  read_backlog flush_wait_bins flush_wait_reads))
 TB_LONG_CASES  := $(addprefix tests/cases/top_long_,$(addsuffix .txt, \
                   line_rate read_write atomic_mix))
 TB_FAULT_TABLE := tests/cases/top_faults.txt
+TB_FLUSH_CASES := $(addprefix tests/cases/top_,$(addsuffix .txt, \
+                  flush_wait_bins flush_wait_reads basic))
 
 # Scenarios that fail on the design today, each with its reason
 TB_KNOWN_MISSES  := tests/cases/top_known_misses.txt
@@ -52,7 +54,7 @@ TB_SCENARIO_JOBS := 8
 # ----------------------------------------------------------------------------
 TB_BIN := $(TB_BUILD)/top/tb_top
 
-.PHONY: tb-build tb-short tb-long tb-faults tb-checker-test tb-standin
+.PHONY: tb-build tb-short tb-long tb-flush-waits tb-faults tb-checker-test tb-standin
 
 $(TB_BIN): $(TB_BENCH) $(TB_HEADERS) $(TB_RTL_FILES) $(TB_CELLS)
 	@test -f $(TB_RTL_DIR)/top/beadwork_top.sv || { echo "tb-build: $(TB_RTL_DIR)/top/beadwork_top.sv is missing"; exit 1; }
@@ -68,6 +70,12 @@ tb-build: $(TB_BIN)
 tb-short: $(TB_BIN)
 	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_BUILD)/short --jobs $(TB_SCENARIO_JOBS) \
 	  --time-limit 900 --known-misses $(TB_KNOWN_MISSES) $(TB_SHORT_CASES)
+
+# The flush wait scenarios alone, the check of the planted faults in the
+# statistics block
+tb-flush-waits: $(TB_BIN)
+	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_BUILD)/flush_waits --jobs 3 \
+	  --time-limit 900 $(TB_FLUSH_CASES)
 
 tb-long: $(TB_BIN)
 	$(TB_RUNNER) --binary $(TB_BIN) --logs $(TB_BUILD)/long --jobs 3 \
@@ -102,8 +110,10 @@ $(TB_STANDIN_BIN): $(TB_BENCH) $(TB_HEADERS) tb/top/beadwork_standin.sv
 	  || { tail -40 $(TB_BUILD)/standin/build.log; exit 1; }
 
 # The stand-in has no PLL, MDIO master or flash master, so the lock-loss and
-# management scenarios run on the design only
-TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt,$(TB_SHORT_CASES))
+# management scenarios run on the design only. It counts every FLUSH with a
+# wait of zero, so the scenario that asks for high wait words does too.
+TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt %/top_flush_wait_bins.txt, \
+                    $(TB_SHORT_CASES))
 
 tb-standin: $(TB_STANDIN_BIN)
 	$(TB_RUNNER) --binary $(TB_STANDIN_BIN) --logs $(TB_BUILD)/standin/short \

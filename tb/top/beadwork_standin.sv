@@ -105,6 +105,7 @@ module beadwork_standin (
   logic          resetting;
   logic [23:0]   flush_target[2][longint];
   int            flush_placement[2][longint];
+  logic [31:0]   flush_counts[2][2];      // answered FLUSHes, all in the first word
 
   assign resetting    = !board_reset_n;
   assign phy0_reset_n = !phy_reset[0];
@@ -138,6 +139,7 @@ module beadwork_standin (
       retired_seq[lane] = 0;
       flush_target[lane].delete();
       flush_placement[lane].delete();
+      flush_counts[lane] = '{0, 0};
     end
   endfunction
 
@@ -166,8 +168,15 @@ module beadwork_standin (
         20'h014: return int_enable;
         20'h018: return {30'd0, leds};
         20'h034: return {30'd0, phy_reset};
-        default: return 32'd0;
+        default: ;
       endcase
+      // Every FLUSH is counted with a wait of zero
+      if (address >= 20'h01000 && address < 20'h01200) begin
+        lane = address[8];
+        if (address[7:0] == 8'h40 || address[7:0] == 8'h80)
+          return flush_counts[lane][address[7]];
+      end
+      return 32'd0;
     end
     lane = (address >= 20'h80000) ? 1 : 0;
     case (address & 20'h3FFFF)
@@ -714,6 +723,8 @@ module beadwork_standin (
           while ($realtime < due)
             #64;
         end
+        if (response.kind == EXPECT_FLUSH && response.purpose == "FLUSH")
+          flush_counts[port][response.placement == 2]++;
         send(encode_frame(response_fields(port, chosen, response)));
       end
     end

@@ -94,6 +94,7 @@ package reference_model_pkg;
     logic [15:0]  vlan_tci;
     bit           optional;
     realtime      request_time;
+    realtime      request_start;
     longint       arrival;
     int           placement;
     bit           covers_bytes;
@@ -122,6 +123,16 @@ package reference_model_pkg;
                        pick(vlan_present, $sformatf(" vlan %04h", vlan_tci), ""),
                        pick(optional, " (optional)", ""));
     endfunction
+  endclass
+
+  // A FLUSH answered on the transmit pins, for the flush wait statistics
+  class answered_flush;
+    int          qp;
+    logic [23:0] psn;
+    bit          persistent;
+    realtime     request_start;     // first preamble nibble on the receive pins
+    realtime     request_end;       // last FCS nibble on the receive pins
+    realtime     response_start;    // first preamble nibble on the transmit pins
   endclass
 
   class expected_arp;
@@ -253,6 +264,12 @@ package reference_model_pkg;
     longint       responses_matched  = 0;
     realtime      latency_max        = 0.0;
 
+    // FLUSHes answered since the statistics were last cleared, and those
+    // whose response an event left open and that never came
+    answered_flush flushes_answered[$];
+    int            flushes_in_doubt[2] = '{0, 0};
+    realtime       statistics_since    = 0.0;
+
     function new(int index);
       lane = index;
       name = $sformatf("reference%0d", index);
@@ -382,6 +399,7 @@ package reference_model_pkg;
     endfunction
 
     function void board_reset();
+      statistics_cleared();
       open_outcomes();
       clear_at        = open_until;
       clear_registers = 1;
@@ -800,6 +818,7 @@ package reference_model_pkg;
       expect_response(state, EXPECT_FLUSH, fields.psn, SYNDROME_ACK, fields, frame.end_time, open);
       response = state.pending[$];
       response.placement = placement;
+      response.request_start = frame.start_time;
 
       outcome = new;
       outcome.kind       = OUTCOME_FLUSH;
@@ -1150,6 +1169,10 @@ package reference_model_pkg;
       end
 
       expected = state.pending[match];
+      for (int i = 0; i < match; i++)
+        flush_left_open(state.pending[i]);
+      if (kind == EXPECT_FLUSH && expected.purpose == "FLUSH")
+        flush_answered(qp, expected, frame);
       for (int i = 0; i <= match; i++)
         void'(state.pending.pop_front());
       if (frame.start_time - expected.request_time > latency_max)
@@ -1263,6 +1286,52 @@ package reference_model_pkg;
       for (int i = 0; i <= match; i++)
         void'(arp_pending.pop_front());
       responses_matched++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Flush wait statistics
+    // ------------------------------------------------------------------------
+    // A reset of the core clock domain clears the statistics and every FLUSH
+    // in flight, so only FLUSHes requested after it can be counted again.
+    function void statistics_cleared();
+      flushes_answered.delete();
+      flushes_in_doubt = '{0, 0};
+      statistics_since = $realtime;
+    endfunction
+
+    function void flush_answered(int qp, expected_response expected, wire_frame frame);
+      answered_flush flush;
+      if (expected.request_time < statistics_since)
+        return;
+      flush = new;
+      flush.qp             = qp;
+      flush.psn            = expected.psn;
+      flush.persistent     = expected.placement == 2;
+      flush.request_start  = expected.request_start;
+      flush.request_end    = expected.request_time;
+      flush.response_start = frame.start_time;
+      flushes_answered.push_back(flush);
+    endfunction
+
+    // An optional FLUSH response passed over by a later response of its QP
+    function void flush_left_open(expected_response expected);
+      if (expected.kind == EXPECT_FLUSH && expected.purpose == "FLUSH" && expected.optional
+          && expected.request_time >= statistics_since)
+        flushes_in_doubt[expected.placement == 2]++;
+    endfunction
+
+    // FLUSHes that the lane may have counted without answering, the passed
+    // over ones and the optional ones still waiting
+    function int flushes_open(bit persistent);
+      int count;
+      count = flushes_in_doubt[persistent];
+      foreach (qps[i])
+        foreach (qps[i].pending[j])
+          if (qps[i].pending[j].kind == EXPECT_FLUSH && qps[i].pending[j].purpose == "FLUSH"
+              && qps[i].pending[j].optional && qps[i].pending[j].request_time >= statistics_since
+              && (qps[i].pending[j].placement == 2) == persistent)
+            count++;
+      return count;
     endfunction
 
     // Responses still owed, not counting optional ones

@@ -464,6 +464,7 @@ module tb_top;
         phy0.sent.get(frame);
       else
         phy1.sent.get(frame);
+      note_receive_pins(port, frame);
       if (frame.delivered) begin
         outcome = reference[port].deliver(frame);
         if (outcome != null) begin
@@ -495,6 +496,7 @@ module tb_top;
         phy0.from_fpga.get(frame);
       else
         phy1.from_fpga.get(frame);
+      note_transmit_pins(port, frame);
       if (!frame.preamble_good || !frame.fcs_good || frame.tx_error) begin
         if (frame.start_time > tolerate_tx_until[port])
           error($sformatf("port%0d", port),
@@ -1144,6 +1146,8 @@ module tb_top;
     #2000;
   endtask
 
+  `include "flush_statistics.svh"
+
   // --------------------------------------------------------------------------
   // End of scenario
   // --------------------------------------------------------------------------
@@ -1288,6 +1292,7 @@ module tb_top;
       quiesce(1000.0);
     end
     #20000;
+    check_flush_statistics();
 
     for (int lane = 0; lane < 2; lane++) begin
       reference[lane].report_missing();
@@ -2080,6 +2085,39 @@ module tb_top;
           compare_bytes(received, expected, $sformatf("%s: READ at %06h", command_where,
                                                       number("address", 0)));
         end
+      end
+
+      "flush_statistics": begin
+        if (parse_arguments(tokens, "port sweeps first last") && required("port")) begin
+          int sweep_port;
+          int sweep_count;
+          int sweep_first;
+          int sweep_last;
+          sweep_port  = number("port", 0);
+          sweep_count = number("sweeps", 1);
+          sweep_first = number("first", 0);
+          sweep_last  = number("last", 32);
+          if (sweep_first < 0 || sweep_last > 32 || sweep_first > sweep_last)
+            error("scenario", $sformatf("%s: words %0d to %0d, 0 to 32 allowed", command_where,
+                                        sweep_first, sweep_last));
+          traffic_running++;
+          fork
+            begin
+              automatic int job_port  = sweep_port;
+              automatic int job_count = sweep_count;
+              automatic int job_first = sweep_first;
+              automatic int job_last  = sweep_last;
+              sweep_flush_figures(job_port, job_count, job_first, job_last);
+              traffic_running--;
+            end
+          join_none
+        end
+      end
+
+      "expect_flush_word": begin
+        if (parse_arguments(tokens, "port placement at_least") && required("port")
+            && required("placement") && required("at_least"))
+          least_top_word[number("port", 0)][number("placement", 2) != 1] = number("at_least", 0);
       end
 
       "finish": finish_scenario();
