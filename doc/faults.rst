@@ -86,11 +86,13 @@ separate value would leave a stray argument.
 ==============
 
 A draw is made with the command below. The files are chosen so that the
-named check can see a fault in them, and the lines are drawn at random.
+named check can see a fault in them, and the lines are drawn at random. A
+pattern may end in ``:FIRST-LAST``, which limits the draw to those lines of
+the files it matches, for a check that sees only part of a file.
 
 .. code-block:: text
 
-   make faults-draw FAULTS_SEED=S FAULTS_COUNT=N FAULTS_CHECK=TARGET FAULTS_FILES='GLOB ...'
+   make faults-draw FAULTS_SEED=S FAULTS_COUNT=N FAULTS_CHECK=TARGET FAULTS_FILES='GLOB[:FIRST-LAST] ...'
 
 The script lists every code line of the files on which at least one operator
 applies, leaving out lines that any row of the table already names. It seeds
@@ -114,9 +116,15 @@ Seed Files                                         Rows Check                   
 6    ``rtl/tracker/result_cache.sv``               1    ``sequencer-atomic-test`` F008
 7    ``rtl/read/read_engine.sv``                   1    ``read-test``             F009
 8    ``rtl/tracker/result_cache.sv``               1    ``sequencer-atomic-test`` F010
+9    ``rtl/mgmt/mgmt_statistics.sv:193-220``       1    ``tb-flush-waits``        F011
+10   ``rtl/mgmt/mgmt_statistics.sv:179-191``       1    ``tb-flush-waits``        F012
 ==== ============================================= ==== ========================= ============
 
 Seeds 7 and 8 replace the rows of seeds 5 and 6, which are equivalent.
+Seed 9 draws from the flush wait binning and seed 10 from the update of
+the flush wait maximum, the two parts of the statistics block that the
+top-level bench checks against the pins. The event counters of the same
+file are not read by that bench.
 
 4 Table Rules
 =============
@@ -195,6 +203,9 @@ Check                    What it compares
                          pin document against the table
 ``faults-clock-check``   every ``FREQUENCY`` of ``constraints/clocks.lpf`` against the
                          clock plan
+``tb-flush-waits``       the flush wait words of the statistics block read over the SPI
+                         link against the FLUSHes answered at the pins, on the whole
+                         design in the top-level bench (Top-Level Testbench, section 3.7)
 ======================== ================================================================
 
 ``faults-clock-check`` runs ``tools/check_constraints.py``. It was added

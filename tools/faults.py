@@ -644,13 +644,15 @@ def tracked_files():
 Candidate = collections.namedtuple("Candidate", "file line anchor occurrence choices")
 
 
-def candidates_of(path, lines, kind, context, taken):
+def candidates_of(path, lines, kind, context, taken, spans=None):
     found, counts = [], collections.Counter()
     occurrences = []
     for line in lines:
         occurrences.append(counts[line.strip()])
         counts[line.strip()] += 1
     for index in code_lines(lines, kind):
+        if spans and not any(first <= index + 1 <= last for first, last in spans):
+            continue
         line, anchor = lines[index], lines[index].strip()
         if (path, anchor, occurrences[index]) in taken:
             continue
@@ -663,6 +665,17 @@ def candidates_of(path, lines, kind, context, taken):
         if choices:
             found.append(Candidate(path, index + 1, anchor, occurrences[index], choices))
     return found
+
+
+def split_span(pattern):
+    """A file pattern and its line span, from GLOB or GLOB:FIRST-LAST."""
+    match = re.fullmatch(r"(.+):(\d+)-(\d+)", pattern)
+    if not match:
+        return pattern, None
+    first, last = int(match.group(2)), int(match.group(3))
+    if first < 1 or last < first:
+        raise FaultError(f"line span {first}-{last} of {match.group(1)} is empty")
+    return match.group(1), (first, last)
 
 
 def pick(candidates, count, seed):
@@ -684,8 +697,15 @@ def draw(arguments):
         raise FaultError("--count must be at least 1")
 
     tracked = set(tracked_files())
-    files = sorted({os.path.relpath(match, ROOT) for pattern in arguments.files
-                    for match in glob.glob(os.path.join(ROOT, pattern), recursive=True)})
+    spans = collections.defaultdict(list)
+    for pattern in arguments.files:
+        name, span = split_span(pattern)
+        matches = glob.glob(os.path.join(ROOT, name), recursive=True)
+        if span and not matches:
+            raise FaultError(f"no file matches {name}")
+        for match in matches:
+            spans[os.path.relpath(match, ROOT)].append(span)
+    files = sorted(spans)
     if not files:
         raise FaultError(f"no file matches {' '.join(arguments.files)}")
     for path in files:
@@ -705,7 +725,11 @@ def draw(arguments):
         with open(os.path.join(ROOT, path)) as handle:
             lines = handle.read().splitlines()
         kind = file_kind(path)
-        candidates += candidates_of(path, lines, kind, FileContext(path, lines, kind), taken)
+        if any(span and span[1] > len(lines) for span in spans[path]):
+            raise FaultError(f"{path} has {len(lines)} lines, fewer than a span asks for")
+        whole = None in spans[path]
+        candidates += candidates_of(path, lines, kind, FileContext(path, lines, kind), taken,
+                                    None if whole else spans[path])
     if len(candidates) < arguments.count:
         raise FaultError(f"only {len(candidates)} lines can take a fault, {arguments.count} asked")
 
@@ -1088,6 +1112,15 @@ def self_test():
     found = candidates_of("s.sv", lines, "sv", FileContext("s.sv", lines, "sv"), set())
     expect("candidate lines", [c.line for c in found] == [1, 2, 4], str([c.line for c in found]))
     expect("same seed, same draw", pick(found, 2, 7) == pick(found, 2, 7))
+    spanned = candidates_of("s.sv", lines, "sv", FileContext("s.sv", lines, "sv"), set(), [(2, 3)])
+    expect("candidate lines of a span", [c.line for c in spanned] == [2], str([c.line for c in spanned]))
+    expect("span of a pattern", split_span("rtl/a.sv:10-20") == ("rtl/a.sv", (10, 20)))
+    expect("pattern without a span", split_span("rtl/*.sv") == ("rtl/*.sv", None))
+    try:
+        split_span("rtl/a.sv:20-10")
+        expect("empty span refused", False)
+    except FaultError:
+        expect("empty span refused", True)
 
     print(f"self-test: {passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
@@ -1105,7 +1138,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--check", required=True, help="make target that must fail on each row")
-    drawing.add_argument("--files", nargs="+", required=True, help="globs relative to the repository")
+    drawing.add_argument("--files", nargs="+", required=True,
+                         help="globs relative to the repository, each optionally with :FIRST-LAST lines")
     checking = commands.add_parser("check", help="plant each active row in a copy and run its check")
     checking.add_argument("--row", action="append", help="row id, repeatable")
     checking.add_argument("--timeout", type=float, default=600, help="seconds allowed for one check")
