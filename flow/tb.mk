@@ -26,7 +26,13 @@ TB_CHECKERS   := tb/top/gray_step_checker.sv tb/top/ordering_checker.sv
 TB_BENCH      := $(TB_PACKAGES) $(TB_MODELS) $(TB_CHECKERS) tb/top/tb_top.sv
 TB_HEADERS    := tb/top/probes.svh tb/top/flush_statistics.svh
 
-TB_VERILATOR  := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
+# Verilator compiles through ccache where it is installed, so a copy of the
+# design that differs in a few lines recompiles only the units that changed.
+# The sloppiness lets ccache take the precompiled headers of Verilator.
+TB_OBJCACHE   := $(shell command -v ccache 2>/dev/null)
+export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
+
+TB_VERILATOR  := OBJCACHE=$(TB_OBJCACHE) verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps \
                  -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-ZERODLY \
                  -Itb/top
 
