@@ -168,7 +168,8 @@ follows.
 3. For each active row the repository is copied into
    ``build/faults/<id>``. The anchor is located, the operator is applied and
    the row's check is run in the copy with make and a time limit of
-   600 s. Its output is kept in ``build/faults/<id>.log``.
+   1,200 s, which leaves room for a full build of the top-level bench in
+   the baseline copy. Its output is kept in ``build/faults/<id>.log``.
 4. Each row is given one of the verdicts below, and the run ends with a line
    of the form ``faults: N passed, N failed``. Any row that is not caught
    fails the run.
@@ -252,6 +253,32 @@ while a fill runs. They stay in the table as ``equivalent`` with these
 reasons. F009 and F010 were drawn in their place, committed, and caught by
 ``read-test`` (14 failed) and ``sequencer-atomic-test`` (1,068 failed).
 
+Rows F011 and F012 were drawn with seeds 9 and 10 from the line spans of
+the flush wait binning and of the maximum update, and committed before
+their first check. ``tools/faults.py check --row F011 --row F012`` then
+passed in 21 min of wall time on a loaded machine, with the results below.
+
+==== =============================== ============================================ =========================
+Row  Line                            Change                                       Result
+==== =============================== ============================================ =========================
+F011 ``mgmt_statistics.sv`` 219      bin register loop from port 1, so every      CAUGHT, 0 passed, 3 failed
+                                     FLUSH of port 0 counts in global word 0
+F012 ``mgmt_statistics.sv`` 189      maximum update inverted, so the maximum      CAUGHT, 0 passed, 3 failed
+                                     takes the zero wait of the idle cycles
+==== =============================== ============================================ =========================
+
+Under F011 every scenario reported persistence FLUSHes of port 0 that fit
+no counted word, global counts that belong to no answered FLUSH and a
+maximum above the highest counted word. Under F012 every scenario reported
+a maximum of zero below the highest counted word on both ports. The bench
+was built in 515 s in the baseline copy and in 482 s and 128 s in the
+copies of F011 and F012. Only the last took most of its units from
+ccache. The precompiled header that Verilator builds is part of the key of
+every unit, and GCC does not write it alike twice, so a copy finds its
+units only when it takes the header itself from the cache and the units
+were stored with that header. The baseline ran beside another build of the
+bench, which left the cache in that state only for F012.
+
 Each check was also shown to fail on a bad input. The results are listed
 below.
 
@@ -259,6 +286,7 @@ below.
 Check                                           Bad input                                         Result
 =============================================== ================================================= ==============================
 ``faults.py --self-test``                       ``swap_ternary`` returning its arms unswapped     85 passed, 3 failed
+``faults.py --self-test``                       line spans ignored by the candidate search        91 passed, 1 failed
 ``faults.py check``                             the F005 change with ``pinplan-check`` as its     ESCAPED and ERROR, 0 passed, 2 failed
                                                 check, and a row whose anchor is in no file
 ``faults.py check``                             a table that is not committed                     refused, 0 passed, 1 failed

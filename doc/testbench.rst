@@ -488,50 +488,50 @@ argument or a value that is not a number fails the scenario. Commands run in
 order, and ``traffic`` starts a stream in the background. The commands are
 listed below.
 
-=================== ============================================= ==========================================
-Command             Arguments                                     Action
-=================== ============================================= ==========================================
-``name``            one word                                      scenario name in the verdict
-``seed``            one number                                    seed of both ports' random streams
-``timeout_us``      one number                                    simulated time after which the run fails
-``clock``           ``port ppm drift period_us``                  receive clock offset and drift
-``setup``           ``qps regions``                               board reset, PLL lock, ID, PHY release,
-                                                                  addresses, regions and QPs of both lanes
-``traffic``         ``port count mix sizes window ackreq vlan``   random stream, section 6.2
-                    ``gap_ns qps``
-``write``           ``port qp region offset length ackreq``       one WRITE message
-``flush``           ``port qp region offset length placement``    one FLUSH
-                    ``select``
-``read``            ``port qp region offset length``              one READ, zero length allowed
-``compare_swap``    ``port qp region offset compare swap match``  one COMPARE SWAP, ``match=1`` compares
-                                                                  with the pair's predicted value
-``fetch_add``       ``port qp region offset add``                 one FETCH ADD
-``atomic_write``    ``port qp region offset value``               one ATOMIC WRITE
-``retry``           ``port qp read``                              the QP's latest atomic, or READ with
-                                                                  ``read=1``, sent again
-``spin``            ``port qp region offset count``               COMPARE SWAPs that fail, in the
-                                                                  background at line rate
-``arp``             ``port``                                      one ARP request for the port address
-``wait_traffic``                                                  until every stream has been sent
-``wait_us``         one number                                    simulated time
-``quiesce``         ``us``                                        until every predicted response has arrived
-``cable_pull``      ``port us``                                   RXC stopped, STATUS checked during and after
-``lane_reset``      ``port``                                      LANE_RESET, wait for STATUS, provision
-``board_reset``     ``us``                                        ``board_reset_n`` low, then setup again
-``power_fail``      ``drain_us``                                  fall, drain, STATUS and ``mgmt_int_n``,
-                                                                  rise, lane resets, provision
-``pll_loss``        ``pll us``                                    PLL A (``pll=0``) or B loses lock,
-                                                                  lane resets, provision (section 9.2)
-``expect_rate``     ``port percent``                              placed share of the offered payload
-``max_latency_us``  one number                                    bound on any request-to-response time
-``flush_statistics`` ``port sweeps first last``                   reads of flush wait words 0 to 15 (global
-                                                                  visibility), 16 to 31 (persistence) and
-                                                                  32 (maximum) in the background
-``expect_flush_word`` ``port placement at_least``                 lowest word that the highest count of a
-                                                                  histogram must reach
-``finish``                                                        final FLUSHes, quiet, comparison, flush
-                                                                  wait statistics, verdict
-=================== ============================================= ==========================================
+===================== ============================================= ==========================================
+Command               Arguments                                     Action
+===================== ============================================= ==========================================
+``name``              one word                                      scenario name in the verdict
+``seed``              one number                                    seed of both ports' random streams
+``timeout_us``        one number                                    simulated time after which the run fails
+``clock``             ``port ppm drift period_us``                  receive clock offset and drift
+``setup``             ``qps regions``                               board reset, PLL lock, ID, PHY release,
+                                                                    addresses, regions and QPs of both lanes
+``traffic``           ``port count mix sizes window ackreq vlan``   random stream, section 6.2
+                      ``gap_ns qps``
+``write``             ``port qp region offset length ackreq``       one WRITE message
+``flush``             ``port qp region offset length placement``    one FLUSH
+                      ``select``
+``read``              ``port qp region offset length``              one READ, zero length allowed
+``compare_swap``      ``port qp region offset compare swap match``  one COMPARE SWAP, ``match=1`` compares
+                                                                    with the pair's predicted value
+``fetch_add``         ``port qp region offset add``                 one FETCH ADD
+``atomic_write``      ``port qp region offset value``               one ATOMIC WRITE
+``retry``             ``port qp read``                              the QP's latest atomic, or READ with
+                                                                    ``read=1``, sent again
+``spin``              ``port qp region offset count``               COMPARE SWAPs that fail, in the
+                                                                    background at line rate
+``arp``               ``port``                                      one ARP request for the port address
+``wait_traffic``                                                    until every stream has been sent
+``wait_us``           one number                                    simulated time
+``quiesce``           ``us``                                        until every predicted response has arrived
+``cable_pull``        ``port us``                                   RXC stopped, STATUS checked during and after
+``lane_reset``        ``port``                                      LANE_RESET, wait for STATUS, provision
+``board_reset``       ``us``                                        ``board_reset_n`` low, then setup again
+``power_fail``        ``drain_us``                                  fall, drain, STATUS and ``mgmt_int_n``,
+                                                                    rise, lane resets, provision
+``pll_loss``          ``pll us``                                    PLL A (``pll=0``) or B loses lock,
+                                                                    lane resets, provision (section 9.2)
+``expect_rate``       ``port percent``                              placed share of the offered payload
+``max_latency_us``    one number                                    bound on any request-to-response time
+``flush_statistics``  ``port sweeps first last``                    reads of flush wait words 0 to 15 (global
+                                                                    visibility), 16 to 31 (persistence) and
+                                                                    32 (maximum) in the background
+``expect_flush_word`` ``port placement at_least``                   lowest word that the highest count of a
+                                                                    histogram must reach
+``finish``                                                          final FLUSHes, quiet, comparison, flush
+                                                                    wait statistics, verdict
+===================== ============================================= ==========================================
 
 During a lane reset and the recovery from a power fail, ARP requests from
 changing sender addresses flow back to back. Those that arrive after STATUS
@@ -829,6 +829,17 @@ Any write dispatched after an event has an outcome that is checked only as
 old or new, byte by byte. An atomic on a pair that an event left open has
 an unchecked result, and the pair is unchecked until a WRITE covers it.
 
+The response queue sends the oldest ready entry first, and a READ entry
+is older than every entry pushed after its request, so while the read
+engine keeps presenting its packets a long READ response holds back the
+ready responses of other QPs until its last packet. In
+``top_flush_wait_bins`` the persistence FLUSH response of QP 1 on port 0
+was ready at 556.7 µs, and the last six packets of the 16 KiB READ of QP 0
+left before it, from 563.4 to 607.7 µs. The beadwork-rnic Specification,
+section 11.1, says that a long READ response of one QP never holds back
+another QP. The flush wait check counts such a delay as queueing and does
+not fail on it.
+
 The reference model answers a retried atomic with the current MSN, as for
 a duplicate WRITE. The beadwork-rnic Specification, section 11.2, does not
 name the MSN of that answer. A FETCH ADD result is not chosen by the bench,
@@ -871,6 +882,36 @@ minutes with eight at a time, depending on the load.
   core reset, at power-up and after the PLL B loss, and every predicted
   response is answered after both lock losses and the lane resets.
 * No scenario reports a rule of the ordering checker.
+
+The flush wait check of section 3.7 was run on the RTL of commit 6e43a2a.
+``make tb-short`` passed all 26 scenarios in 4 min 49 s with six at a time
+on a loaded machine, the bench built beforehand, and ``make tb-standin``
+passed 23 of 23. The final reads add about 490 µs of simulated time and
+9 s of wall time to each scenario (``top_basic`` alone 12.3 s before and
+21.0 s after). Every port of every scenario was checked exactly, except
+port 0 of ``top_pll_loss``, whose check was bounded by 2 open FLUSHes of
+the PLL A loss. The scenarios with lane resets and power fails left no
+FLUSH open in that run. The new scenarios gave the results below.
+
+======================== ==== ======================================= ========== =========
+Scenario                 Port Words reached (G global, P persistence) Maximum    Wall time
+======================== ==== ======================================= ========== =========
+``top_flush_wait_bins``  0    G0 G7 P0 P8                             4,362      34 s
+``top_flush_wait_bins``  1    G0 G1 P0 P2 P4                          262
+``top_flush_wait_reads`` 0    G0 G1 G2 P0 P2 P3                       175        39 s
+``top_flush_wait_reads`` 1    G0 G2 P0 P1 P2 P3                       156
+======================== ==== ======================================= ========== =========
+
+In ``top_flush_wait_reads`` 41 reads on port 0 and 8 on port 1 were made
+while FLUSHes completed, and every one lay within its bounds. Whether a
+read met an increment in the cycle of its acceptance cannot be seen from
+the pins. That case is covered by the unit testbench of the statistics
+block (beadwork-rnic Management, section 14).
+
+In ``top_flush_wait_bins`` the persistence FLUSH of port 0 was pushed after
+a wait of 48.4 µs for a response entry, and its response then waited
+another 81 µs, behind the rest of the older READ of QP 0 (section 9.3) and
+the 31 older ACKs of that QP.
 
 The full-length runs are recorded in the Line-Rate Run Record. They were
 made by hand, one binary run per scenario, on the RTL of commit 76d0b1e

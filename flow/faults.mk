@@ -5,7 +5,7 @@
 .PHONY: faults-draw faults-check faults-clock-check
 
 FAULTS_PYTHON  := python3
-FAULTS_TIMEOUT := 600
+FAULTS_TIMEOUT := 1200
 
 
 
