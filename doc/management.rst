@@ -405,12 +405,13 @@ response queued behind other work::
    P = L + w T + Q,    Lmin <= L <= Lmax,    Q >= 0
 
 so that ``Lmin + w T <= P`` always, and ``P <= Lmax + w T`` when nothing
-queued. The path of a FLUSH without VLAN tag and its components are listed
-below. The cycle counts come from the RTL and were confirmed in simulation
-on single FLUSHes.
+queued. The path of a FLUSH without VLAN tag is listed below. The cycle
+counts were taken from a simulation of the RTL with probes at the unit
+boundaries on single FLUSHes and agree with the unit documents where those
+give them, and the ranges follow from the synchronizers.
 
 =============================================== ================================== ==================
-Step                                            Clock                              Time
+Step                                            Through                            Time
 =============================================== ================================== ==================
 Last FCS nibble to the frame commit             receive, IDDR, input flop, commit  26 ns
 Commit to the first beat at the parser          two-flop synchronizer, FIFO read,  6T plus 0 to T
@@ -420,9 +421,8 @@ Last beat to the sequencer's acceptance         parser 2, transport and region  
                                                 table 13
 Acceptance to the query's ``done``              range tracker                      12T
 ``done`` to the push, no live range             sequencer                          2T
-Push to the first response beat                 response queue 8, egress 4,        15T
-                                                others 3
-Placement reached to the first response beat    flush table 3, as above 13         16T
+Push to the first response beat                 response queue and egress          15T
+Placement reached to the first response beat    flush table 3, queue and egress 13 16T
 First to last beat of the 16-beat response      core                               15T
 Last beat to the first preamble nibble at TXC   two-flop synchronizer, framer,     40 to 48 ns
                                                 ODDR, in the transmit clock
