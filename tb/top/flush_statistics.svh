@@ -182,6 +182,22 @@
       end
   endtask
 
+  // The QP's latest FLUSH sent again, as a requester does after a lost
+  // response. The lane executes it again as a new query.
+  task automatic retry_flush(int port, int index);
+    requester_qp qp;
+    qp = find_qp(port, index);
+    if (qp == null)
+      return;
+    for (int i = qp.history.size() - 1; i >= 0; i--)
+      if (qp.history[i].fields.opcode == 8'h1C) begin
+        enqueue(port, requesters[port].copy(qp.history[i]));
+        return;
+      end
+    error("scenario", $sformatf("%s: port %0d QP %0d has no FLUSH to retry", command_where, port,
+                                index));
+  endtask
+
   // Lowest word that the highest count of a histogram must reach, -1 for none
   int least_top_word[2][2] = '{'{-1, -1}, '{-1, -1}};
 

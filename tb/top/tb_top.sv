@@ -2114,6 +2114,11 @@ module tb_top;
         end
       end
 
+      "retry_flush": begin
+        if (parse_arguments(tokens, "port qp") && required("port"))
+          retry_flush(number("port", 0), number("qp", 0));
+      end
+
       "expect_flush_word": begin
         if (parse_arguments(tokens, "port placement at_least") && required("port")
             && required("placement") && required("at_least"))
