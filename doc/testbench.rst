@@ -529,6 +529,7 @@ Command               Arguments                                     Action
                                                                     32 (maximum) in the background
 ``expect_flush_word`` ``port placement at_least``                   lowest word that the highest count of a
                                                                     histogram must reach
+``retry_flush``       ``port qp``                                   the QP's latest FLUSH sent again
 ``finish``                                                          final FLUSHes, quiet, comparison, flush
                                                                     wait statistics, verdict
 ===================== ============================================= ==========================================
@@ -629,7 +630,8 @@ Scenario                    Content
 ``top_flush_wait_bins``     FLUSHes of both placement types held after their query by a
                             response queue that a READ of 16 or 8 KiB and 31 ACKs behind it
                             fill, so that their waits reach the high words
-``top_flush_wait_reads``    flush wait words read while FLUSHes complete on both ports
+``top_flush_wait_reads``    flush wait words read while FLUSHes complete on both ports, then
+                            duplicate FLUSHes, which are counted again
 =========================== =================================================================
 
 6.4 Long runs
