@@ -888,7 +888,9 @@ minutes with eight at a time, depending on the load.
 The flush wait check of section 3.7 was run on the RTL of commit 6e43a2a.
 ``make tb-short`` passed all 26 scenarios in 4 min 49 s with six at a time
 on a loaded machine, the bench built beforehand, and ``make tb-standin``
-passed 23 of 23. The final reads add about 490 µs of simulated time and
+passed 23 of 23. With the duplicate FLUSHes of ``top_flush_wait_reads``
+added, ``make tb-short`` passed all 26 again in 7 min 22 s with three at a
+time beside a run of the fault check. The final reads add about 490 µs of simulated time and
 9 s of wall time to each scenario (``top_basic`` alone 12.3 s before and
 21.0 s after). Every port of every scenario was checked exactly, except
 port 0 of ``top_pll_loss``, whose check was bounded by 2 open FLUSHes of
@@ -898,17 +900,19 @@ FLUSH open in that run. The new scenarios gave the results below.
 ======================== ==== ======================================= ========== =========
 Scenario                 Port Words reached (G global, P persistence) Maximum    Wall time
 ======================== ==== ======================================= ========== =========
-``top_flush_wait_bins``  0    G0 G7 P0 P8                             4,362      34 s
+``top_flush_wait_bins``  0    G0 G7 P0 P8                             4,362      27 s
 ``top_flush_wait_bins``  1    G0 G1 P0 P2 P4                          262
-``top_flush_wait_reads`` 0    G0 G1 G2 P0 P2 P3                       175        39 s
+``top_flush_wait_reads`` 0    G0 G1 G2 P0 P2 P3                       222        31 s
 ``top_flush_wait_reads`` 1    G0 G2 P0 P1 P2 P3                       156
 ======================== ==== ======================================= ========== =========
 
 In ``top_flush_wait_reads`` 41 reads on port 0 and 8 on port 1 were made
-while FLUSHes completed, and every one lay within its bounds. Whether a
+while FLUSHes completed, 19 and 4 of them in a read frame during which a
+FLUSH response started, and every one lay within its bounds. Whether a
 read met an increment in the cycle of its acceptance cannot be seen from
 the pins. That case is covered by the unit testbench of the statistics
-block (beadwork-rnic Management, section 14).
+block (beadwork-rnic Management, section 14). The three duplicate FLUSHes
+were each answered and counted again.
 
 In ``top_flush_wait_bins`` the persistence FLUSH of port 0 was pushed after
 a wait of 48.4 µs for a response entry, and its response then waited
