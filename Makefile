@@ -18,13 +18,14 @@ include $(sort $(wildcard flow/*.mk))
 # CI
 # -----------------------------------------------------------------------------
 # The targets run five at a time, each into its own log, and full design
-# synthesis is one of them. Packing follows once synthesis has passed. Every
+# synthesis is one of them. The planted faults, the longest target, start
+# first. Packing follows once synthesis has passed. Every
 # target writes only its own build folder.
-CI_TARGETS := pinplan-check faults-clock-check design-lint design-synth \
+CI_TARGETS := faults-check pinplan-check faults-clock-check design-lint design-synth \
               mac-test roce-test roce-read-test mgmt-test sram-test sram-atomic-test \
               tracker-test sequencer-test sequencer-atomic-test read-test \
               transport-test transport-new-test tb-checker-test tb-short \
-              tb-early-flush tb-early-atomic tb-slow-drain skeleton faults-check
+              tb-early-flush tb-early-atomic tb-slow-drain skeleton
 CI_JOBS    := 5
 CI_LOG     := $(BUILD)/ci
 

@@ -6,6 +6,7 @@
 
 FAULTS_PYTHON  := python3
 FAULTS_TIMEOUT := 1200
+FAULTS_JOBS    := 3
 
 
 
@@ -32,7 +33,9 @@ faults-draw:
 	$(FAULTS_PYTHON) tools/faults.py draw --seed $(FAULTS_SEED) --count $(FAULTS_COUNT) \
 	  --check $(FAULTS_CHECK) --files $(FAULTS_FILES)
 
-# Each copy runs one check at a time, and roce-test compiles with three jobs
+# Each copy runs one check at a time and three copies run side by side, so
+# the top-level bench builds of the flush wait rows overlap the unit checks.
+# roce-test and the bench compile with three jobs each.
 faults-check:
 	$(FAULTS_PYTHON) tools/faults.py --self-test
-	$(FAULTS_PYTHON) tools/faults.py check --timeout $(FAULTS_TIMEOUT)
+	$(FAULTS_PYTHON) tools/faults.py check --timeout $(FAULTS_TIMEOUT) --jobs $(FAULTS_JOBS)

@@ -26,9 +26,11 @@ TB_CHECKERS   := tb/top/gray_step_checker.sv tb/top/ordering_checker.sv
 TB_BENCH      := $(TB_PACKAGES) $(TB_MODELS) $(TB_CHECKERS) tb/top/tb_top.sv
 TB_HEADERS    := tb/top/probes.svh tb/top/flush_statistics.svh
 
-# Verilator compiles through ccache where it is installed, so a copy of the
-# design that differs in a few lines recompiles only the units that changed.
-# The sloppiness lets ccache take the precompiled headers of Verilator.
+# Verilator compiles through ccache where it is installed. Every unit is
+# compiled with Verilator's precompiled header, which GCC never writes alike
+# twice, so a copy of the design reuses units only when its generated headers
+# match and it took that header from the cache as well. The sloppiness lets
+# ccache take the precompiled header at all.
 TB_OBJCACHE   := $(shell command -v ccache 2>/dev/null)
 export CCACHE_SLOPPINESS := pch_defines,time_macros,include_file_mtime,include_file_ctime
 

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import concurrent.futures
 import csv
 import functools
 import glob
@@ -890,13 +891,18 @@ def check(arguments):
             print(f"FAIL    table holds {len(active)} active rows, {len(settings)} in constraints or flow "
                   f"settings, at least 3 and 1 are needed")
 
-    # Unchanged copy
-    baseline = os.path.join(WORK, "baseline")
-    make_copy(baseline)
-    broken = set()
-    for target in sorted({row["check"] for row in active}):
+    # Unchanged copies, one per check, so that checks can run side by side
+    def run_baseline(target):
+        baseline = os.path.join(WORK, f"baseline-{target}")
+        make_copy(baseline)
         log_path = os.path.join(WORK, f"baseline-{target}.log")
-        returncode, timed_out, output = run_check(baseline, target, arguments.timeout, log_path)
+        return run_check(baseline, target, arguments.timeout, log_path), log_path
+
+    targets = sorted({row["check"] for row in active})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        baselines = list(pool.map(run_baseline, targets))
+    broken = set()
+    for target, ((returncode, timed_out, output), log_path) in zip(targets, baselines):
         if returncode == 0:
             print(f"ok      make {target} passes without a fault")
         else:
@@ -904,13 +910,11 @@ def check(arguments):
             print(f"ERROR   make {target} fails without a fault, see {os.path.relpath(log_path, ROOT)}")
             print(tail(output))
 
-    # Planted rows
-    for row in active:
+    # Planted rows, reported in table order
+    def plant(row):
         label = f"{row['id']} {row['operator']} ({row['argument']})"
         if row["check"] in broken:
-            failed += 1
-            print(f"ERROR   {label}: make {row['check']} fails without a fault")
-            continue
+            return False, [f"ERROR   {label}: make {row['check']} fails without a fault"]
         copy = os.path.join(WORK, row["id"])
         try:
             paths = make_copy(copy)
@@ -923,9 +927,7 @@ def check(arguments):
             lines = read(where)
             mutated = apply_fault(lines[index], row["operator"], row["argument"], file_kind(where))
         except (FaultError, OSError) as error:
-            failed += 1
-            print(f"ERROR   {label}: {error}")
-            continue
+            return False, [f"ERROR   {label}: {error}"]
         lines[index] = mutated
         with open(os.path.join(copy, where), "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -934,16 +936,20 @@ def check(arguments):
         returncode, timed_out, output = run_check(copy, row["check"], arguments.timeout, log_path)
         verdict, detail = classify(returncode, timed_out, output, where, index + 1)
         moved = "" if where == row["file"] else f" (moved from {row['file']})"
-        print(f"{verdict:<7} {label} at {where}:{index + 1}{moved} by make {row['check']}")
-        print(f"     - {row['anchor']}")
-        print(f"     + {mutated.strip()}")
-        print(f"     {detail}")
-        if verdict == "CAUGHT":
+        report = [f"{verdict:<7} {label} at {where}:{index + 1}{moved} by make {row['check']}",
+                  f"     - {row['anchor']}", f"     + {mutated.strip()}", f"     {detail}"]
+        if verdict != "CAUGHT":
+            report += [f"     log {os.path.relpath(log_path, ROOT)}", tail(output)]
+        return verdict == "CAUGHT", report
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(plant, active))
+    for caught, report in results:
+        print("\n".join(report))
+        if caught:
             passed += 1
         else:
             failed += 1
-            print(f"     log {os.path.relpath(log_path, ROOT)}")
-            print(tail(output))
 
     print(f"faults: {passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
@@ -1143,6 +1149,7 @@ def main():
     checking = commands.add_parser("check", help="plant each active row in a copy and run its check")
     checking.add_argument("--row", action="append", help="row id, repeatable")
     checking.add_argument("--timeout", type=float, default=600, help="seconds allowed for one check")
+    checking.add_argument("--jobs", type=int, default=1, help="checks run side by side, each in its own copy")
     arguments = parser.parse_args()
 
     if arguments.self_test:
