@@ -161,18 +161,22 @@ follows.
 
 1. The table must hold at least three active rows, at least one of them in
    ``constraints/`` or ``flow/``.
-2. The repository is copied, as listed by ``git ls-files``, into
-   ``build/faults/baseline``, and every check named by an active row is run
-   there once. Each must pass, because a check that fails without a fault
-   would catch every row.
+2. For every check named by an active row, the repository is copied, as
+   listed by ``git ls-files``, into ``build/faults/baseline-<check>``, and
+   the check is run there once. Each must pass, because a check that fails
+   without a fault would catch every row.
 3. For each active row the repository is copied into
    ``build/faults/<id>``. The anchor is located, the operator is applied and
    the row's check is run in the copy with make and a time limit of
-   1,200 s, which leaves room for a full build of the top-level bench in
-   the baseline copy. Its output is kept in ``build/faults/<id>.log``.
+   1,200 s, which leaves room for a full build of the top-level bench. Its
+   output is kept in ``build/faults/<id>.log``.
 4. Each row is given one of the verdicts below, and the run ends with a line
    of the form ``faults: N passed, N failed``. Any row that is not caught
    fails the run.
+
+The checks of step 2 and then the rows of step 3 run three at a time
+(``FAULTS_JOBS``), each in its own copy, and the results are printed in
+table order.
 
 The verdicts are decided as follows.
 
@@ -278,6 +282,16 @@ every unit, and GCC does not write it alike twice, so a copy finds its
 units only when it takes the header itself from the cache and the units
 were stored with that header. The baseline ran beside another build of the
 bench, which left the cache in that state only for F012.
+
+``make faults-check`` with every row then passed with 11 passed and 0
+failed, in 37 min 24 s with the checks one at a time, of which the
+baseline build of ``tb-flush-waits`` and its two rows took 27 min. Run
+three at a time it passed again in 13 min 32 s. In that run the baseline
+bench came whole from a ccache filled by an earlier build of the same
+sources (19 s), F012 took 127 s to build and F011, whose change altered a
+generated header, 545 s. A run with an empty cache, as in CI, adds about
+eight minutes for the baseline build, which was not measured in a full CI
+run.
 
 Each check was also shown to fail on a bad input. The results are listed
 below.
