@@ -288,8 +288,8 @@ failed, in 37 min 24 s with the checks one at a time, of which the
 baseline build of ``tb-flush-waits`` and its two rows took 27 min. Run
 three at a time it passed again in 13 min 32 s. In that run the baseline
 bench came whole from a ccache filled by an earlier build of the same
-sources (19 s), F012 took 127 s to build and F011, whose change altered a
-generated header, 545 s. A run with an empty cache, as in CI, adds about
+sources (19 s), F012 took 127 s to build and F011, whose units the cache
+did not hold, 545 s. A run with an empty cache, as in CI, adds about
 eight minutes for the baseline build, which was not measured in a full CI
 run.
 
