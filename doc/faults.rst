@@ -86,11 +86,13 @@ separate value would leave a stray argument.
 ==============
 
 A draw is made with the command below. The files are chosen so that the
-named check can see a fault in them, and the lines are drawn at random.
+named check can see a fault in them, and the lines are drawn at random. A
+pattern may end in ``:FIRST-LAST``, which limits the draw to those lines of
+the files it matches, for a check that sees only part of a file.
 
 .. code-block:: text
 
-   make faults-draw FAULTS_SEED=S FAULTS_COUNT=N FAULTS_CHECK=TARGET FAULTS_FILES='GLOB ...'
+   make faults-draw FAULTS_SEED=S FAULTS_COUNT=N FAULTS_CHECK=TARGET FAULTS_FILES='GLOB[:FIRST-LAST] ...'
 
 The script lists every code line of the files on which at least one operator
 applies, leaving out lines that any row of the table already names. It seeds
@@ -114,9 +116,15 @@ Seed Files                                         Rows Check                   
 6    ``rtl/tracker/result_cache.sv``               1    ``sequencer-atomic-test`` F008
 7    ``rtl/read/read_engine.sv``                   1    ``read-test``             F009
 8    ``rtl/tracker/result_cache.sv``               1    ``sequencer-atomic-test`` F010
+9    ``rtl/mgmt/mgmt_statistics.sv:193-220``       1    ``tb-flush-waits``        F011
+10   ``rtl/mgmt/mgmt_statistics.sv:179-191``       1    ``tb-flush-waits``        F012
 ==== ============================================= ==== ========================= ============
 
 Seeds 7 and 8 replace the rows of seeds 5 and 6, which are equivalent.
+Seed 9 draws from the flush wait binning and seed 10 from the update of
+the flush wait maximum, the two parts of the statistics block that the
+top-level bench checks against the pins. The event counters of the same
+file are not read by that bench.
 
 4 Table Rules
 =============
@@ -153,17 +161,22 @@ follows.
 
 1. The table must hold at least three active rows, at least one of them in
    ``constraints/`` or ``flow/``.
-2. The repository is copied, as listed by ``git ls-files``, into
-   ``build/faults/baseline``, and every check named by an active row is run
-   there once. Each must pass, because a check that fails without a fault
-   would catch every row.
+2. For every check named by an active row, the repository is copied, as
+   listed by ``git ls-files``, into ``build/faults/baseline-<check>``, and
+   the check is run there once. Each must pass, because a check that fails
+   without a fault would catch every row.
 3. For each active row the repository is copied into
    ``build/faults/<id>``. The anchor is located, the operator is applied and
    the row's check is run in the copy with make and a time limit of
-   600 s. Its output is kept in ``build/faults/<id>.log``.
+   1,200 s, which leaves room for a full build of the top-level bench. Its
+   output is kept in ``build/faults/<id>.log``.
 4. Each row is given one of the verdicts below, and the run ends with a line
    of the form ``faults: N passed, N failed``. Any row that is not caught
    fails the run.
+
+The checks of step 2 and then the rows of step 3 run three at a time
+(``FAULTS_JOBS``), each in its own copy, and the results are printed in
+table order.
 
 The verdicts are decided as follows.
 
@@ -195,6 +208,9 @@ Check                    What it compares
                          pin document against the table
 ``faults-clock-check``   every ``FREQUENCY`` of ``constraints/clocks.lpf`` against the
                          clock plan
+``tb-flush-waits``       the flush wait words of the statistics block read over the SPI
+                         link against the FLUSHes answered at the pins, on the whole
+                         design in the top-level bench (Top-Level Testbench, section 3.7)
 ======================== ================================================================
 
 ``faults-clock-check`` runs ``tools/check_constraints.py``. It was added
@@ -241,6 +257,42 @@ while a fill runs. They stay in the table as ``equivalent`` with these
 reasons. F009 and F010 were drawn in their place, committed, and caught by
 ``read-test`` (14 failed) and ``sequencer-atomic-test`` (1,068 failed).
 
+Rows F011 and F012 were drawn with seeds 9 and 10 from the line spans of
+the flush wait binning and of the maximum update, and committed before
+their first check. ``tools/faults.py check --row F011 --row F012`` then
+passed in 21 min of wall time on a loaded machine, with the results below.
+
+==== =============================== ============================================ =========================
+Row  Line                            Change                                       Result
+==== =============================== ============================================ =========================
+F011 ``mgmt_statistics.sv`` 219      bin register loop from port 1, so every      CAUGHT, 0 passed, 3 failed
+                                     FLUSH of port 0 counts in global word 0
+F012 ``mgmt_statistics.sv`` 189      maximum update inverted, so the maximum      CAUGHT, 0 passed, 3 failed
+                                     takes the zero wait of the idle cycles
+==== =============================== ============================================ =========================
+
+Under F011 every scenario reported persistence FLUSHes of port 0 that fit
+no counted word, global counts that belong to no answered FLUSH and a
+maximum above the highest counted word. Under F012 every scenario reported
+a maximum of zero below the highest counted word on both ports. The bench
+was built in 515 s in the baseline copy and in 482 s and 128 s in the
+copies of F011 and F012. Only the last took most of its units from
+ccache. The precompiled header that Verilator builds is part of the key of
+every unit, and GCC does not write it alike twice, so a copy finds its
+units only when it takes the header itself from the cache and the units
+were stored with that header. The baseline ran beside another build of the
+bench, which left the cache in that state only for F012.
+
+``make faults-check`` with every row then passed with 11 passed and 0
+failed, in 37 min 24 s with the checks one at a time, of which the
+baseline build of ``tb-flush-waits`` and its two rows took 27 min. Run
+three at a time it passed again in 13 min 32 s. In that run the baseline
+bench came whole from a ccache filled by an earlier build of the same
+sources (19 s), F012 took 127 s to build and F011, whose units the cache
+did not hold, 545 s. A run with an empty cache, as in CI, adds about
+eight minutes for the baseline build, which was not measured in a full CI
+run.
+
 Each check was also shown to fail on a bad input. The results are listed
 below.
 
@@ -248,6 +300,7 @@ below.
 Check                                           Bad input                                         Result
 =============================================== ================================================= ==============================
 ``faults.py --self-test``                       ``swap_ternary`` returning its arms unswapped     85 passed, 3 failed
+``faults.py --self-test``                       line spans ignored by the candidate search        91 passed, 1 failed
 ``faults.py check``                             the F005 change with ``pinplan-check`` as its     ESCAPED and ERROR, 0 passed, 2 failed
                                                 check, and a row whose anchor is in no file
 ``faults.py check``                             a table that is not committed                     refused, 0 passed, 1 failed
