@@ -12,10 +12,12 @@ case. DR-1 to DR-8 come from that review. DR-9 to DR-12 were found in later
 work that changed the architecture, and DR-13 while the drain bound was
 derived. DR-14 to DR-19 are the counterexamples of the protocol models that
 are not already covered by an earlier row, DR-20 to DR-22 were found by the
-top-level testbench on the integrated design, DR-23 and DR-24 by the
-unit benches of READ, DR-25 by the review of the READ job queue, and DR-26
-by the top-level check of the first access after each reset. The table gives the fix now in the design, or the
-reason there is none, and the test or run that covers the case.
+top-level testbench on the integrated design, DR-23 and DR-24 by the unit
+benches of READ, DR-25 by the review of the READ job queue, DR-26 by the
+top-level check of the first access after each reset, and DR-27 by the
+top-level check of the flush wait histograms. The table gives the fix now in
+the design, or the reason there is none, and the test or run that covers the
+case.
 
 A test named by its target runs in that target. Each counterexample of the
 protocol models is held by a directed case of a unit or top-level bench,
@@ -202,4 +204,12 @@ DR-26 PLL A loses lock in mid-traffic. Its outputs   medium   The SRAM end's ali
       SRAM end is in reset, against the rules that            reset.
       no port accepts a transfer in reset and that
       an SRAM reset fails both lanes at once.
+DR-27 A READ of 16 KiB on QP 0 is sending while the  medium   None yet. The arbitration would have to  make tb-short (top_flush_wait_bins.txt,
+      FLUSH response of QP 1 becomes ready. The               let a younger ready entry of another QP  port 0, FLUSH response ready at
+      response queue sends the oldest ready entry,            pass a READ entry between its packets,   556.7 µs, READ packets of QP 0 from
+      and the READ entry stays ready while the read           on the core clock's tightest paths.      563.4 to 607.7 µs first). The check
+      engine presents its packets, so six more READ                                                    does not fail on it.
+      packets leave before the FLUSH response,
+      against the rule that a long READ response of
+      one QP never holds back another QP.
 ===== ============================================== ======== ======================================== ========================================
