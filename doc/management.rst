@@ -413,31 +413,33 @@ give them, and the ranges follow from the synchronizers.
 =============================================== ================================== ==================
 Step                                            Through                            Time
 =============================================== ================================== ==================
-Last FCS nibble to the frame commit             receive, IDDR, input flop, commit  26 ns
-Commit to the first beat at the parser          two-flop synchronizer, FIFO read,  6T plus 0 to T
-                                                skid buffer, lane stage
+Last FCS nibble to the length write             receive, IDDR, input flop,         50 ns
+                                                residue compare, outcome, commit,
+                                                length write
+Length write to the first beat at the parser    two-flop synchronizer, FIFO read,  7T plus 0 to T
+                                                skid buffer, two register stages
 First to last beat of the 20-beat frame         core                               19T
 Last beat to the sequencer's acceptance         parser 2, transport and region     15T
                                                 table 13
-Acceptance to the query's ``done``              range tracker                      12T
+Acceptance to the query's ``done``              request register and range tracker 13T
 ``done`` to the push, no live range             sequencer                          2T
 Push to the first response beat                 response queue and egress          15T
 Placement reached to the first response beat    flush table 3, queue and egress 13 16T
 First to last beat of the 16-beat response      core                               15T
-Last beat to the first preamble nibble at TXC   two-flop synchronizer, framer,     40 to 48 ns
+Last beat to the first preamble nibble at TXC   two-flop synchronizer, framer,     42 to 50 ns
                                                 ODDR, in the transmit clock
 =============================================== ================================== ==================
 
 A FLUSH of range selectivity with DMA length 0 makes no query, which gives
 the shortest path, 66T after the first beat. A FLUSH with a live range takes
-77T plus its wait, and one without 78T. The bounds are listed below, with
+78T plus its wait, and one without 79T. The bounds are listed below, with
 T = 11.11 ns.
 
 =============================== ============ ================================================
 Bound                           Value        Composition
 =============================== ============ ================================================
-Lmin                            866.0 ns     26 ns + 6T + 66T + 40 ns
-Lmax                            1,070.9 ns   26 ns + 7T + 78T + 48 ns, one core cycle of a
+Lmin                            903.1 ns     50 ns + 7T + 66T + 42 ns
+Lmax                            1,119.1 ns   50 ns + 8T + 79T + 50 ns, one core cycle of a
                                              scrub step's decision, two for a VLAN tag, one
                                              core and one transmit cycle for a metastable
                                              first synchronizer flop
@@ -450,8 +452,9 @@ requests, and a range tracker that owes a scrub step delays it by up to
 responses of its QP, behind older ready responses of other QPs and behind
 the frame on the wire. The pins therefore bound the wait from above at
 every FLUSH, and from below only where nothing queued. Single FLUSHes gave
-P from 872.3 to 879.6 ns without a query and from 1,001.7 to 1,017.1 ns
-with a query and no live range.
+P from 905.8 to 921.6 ns without a query (144 FLUSHes) and from 1,049.8 to
+1,065.8 ns with a query and no live range (150 FLUSHes), on both ports at
+three settings of the receive clock offsets and drift.
 
 7 MDIO
 ======

@@ -14,8 +14,8 @@
   // the first preamble nibble of its response, beside the wait that the
   // design counts (beadwork-rnic Management, section 6.3)
   localparam real CORE_PERIOD_NS       = 1000.0 / 90.0;
-  localparam real FLUSH_LATENCY_MIN_NS = 866.0;
-  localparam real FLUSH_LATENCY_MAX_NS = 1070.9;
+  localparam real FLUSH_LATENCY_MIN_NS = 903.1;
+  localparam real FLUSH_LATENCY_MAX_NS = 1119.1;
 
   // A FLUSH is taken as unqueued when neither pin direction of its port
   // carried a frame for this long before it, and no frame left the port
