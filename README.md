@@ -277,7 +277,6 @@ Weaknesses and doubts:
 33. CI takes 30.7 minutes from a fresh clone (commit c65db76), against the
     20 minutes aimed at. The planted faults take 30.5 of them: each of the
     twelve rows builds the bench that catches it on its own copy of the
-    design, and F011 and F012 build
-    the whole top-level bench for the flush wait check. The short scenarios
-    take 17.3 minutes, with the flush wait reads adding about 490 µs of
-    simulated time to each.
+    design, and F011 and F012 build the whole top-level bench for the flush
+    wait check. The short scenarios take 17.3 minutes, with the flush wait
+    reads adding about 490 µs of simulated time to each.
