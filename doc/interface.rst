@@ -257,42 +257,65 @@ or 77 when CS is released after the byte.
 
 Each port n has the read-only words below at 0x1000 + 0x100 × n. Every word
 reads zero after a reset of the core clock domain. The event counters are 32
-bits wide and wrap.
+bits wide and wrap. The parser checks named in the table, and their order,
+are those of the beadwork-rnic RoCEv2 Packet Units, section 3.6.
 
-====== ===================================================================
-Offset Content
-====== ===================================================================
-0x00   RX frames with good FCS
-0x04   RX FCS errors
-0x08   RX FIFO overflow drops
-0x0C   TX frames
-0x10   RoCE packets accepted
-0x14   ICRC errors
-0x18   packets not for this port
-0x1C   malformed packets
-0x20   payload ring full drops
-0x24   writes executed
-0x28   flushes executed
-0x2C   NAKs sent
-0x30   duplicates
-0x34   ARP replies
-0x38   longest flush wait, core cycles, saturating at 0xFFFF_FFFF
-0x40   flush wait histogram for global visibility, 16 words
-0x80   flush wait histogram for persistence, 16 words
-0xC0   RX frames dropped for RX_ER
-0xC4   RX runt frames, shorter than 64 bytes
-0xC8   RX oversize frames, longer than 1,522 bytes
-0xCC   RX frames lost to a receive clock loss
-0xD0   RoCE packets dropped for their P_Key
-====== ===================================================================
+====== ============================= ===============================================================
+Offset Word                          Counts
+====== ============================= ===============================================================
+0x00   RX frames with good FCS       frames of 64 to 1,522 bytes with a good FCS and no RX_ER that
+                                     the receiver passes to the parser, at their last beat
+0x04   RX FCS errors                 frames of a good length without RX_ER dropped for their FCS
+0x08   RX FIFO overflow drops        good frames dropped whole because the receive FIFO had no room
+0x0C   TX frames                     frames whose last FCS byte has been sent, ARP replies
+                                     included. A frame discarded after a power fail or cut short by
+                                     a transmit reset is not counted.
+0x10   RoCE packets accepted         packets that pass every parser check and go to the transport,
+                                     whatever the transport then does with them
+0x14   ICRC errors                   packets that pass every earlier parser check and fail the ICRC
+0x18   packets not for this port     frames with another EtherType, destination MAC, IPv4 protocol,
+                                     destination address, UDP port or QPN block, and ARP frames
+                                     that are not a request for the port's IPv4 address
+0x1C   malformed packets             frames that end early or fail an IPv4, UDP, BTH or length check
+0x20   payload ring full drops       packets dropped because the payload ring had no room for them
+0x24   writes executed               WRITE packets executed, each taking a write sequence number.
+                                     Duplicates, zero-length WRITEs and atomics are not counted.
+0x28   flushes executed              new and duplicate FLUSHes that pass their checks, when the
+                                     response queue takes the entry, whether the FLUSH completes at
+                                     once or waits as pending
+0x2C   NAKs sent                     NAKs queued, PSN sequence NAKs included, when the response
+                                     queue takes the entry. A NAK that a lane reset or a power fail
+                                     then discards is also counted.
+0x30   duplicates                    duplicates served again, that is duplicate WRITEs with or
+                                     without AckReq, duplicate FLUSHes and READs that pass the
+                                     region check again, and duplicate atomics whether or not the
+                                     result cache still holds them. A duplicate dropped for its
+                                     payload, opcode or FETH, a duplicate FLUSH or READ that fails
+                                     the region check, a duplicate zero-length READ and any
+                                     duplicate while the lane is stopped or failed are not counted.
+0x34   ARP replies                   ARP replies built, when the egress takes the request. A reply
+                                     that a power fail then discards from the transmit FIFO is also
+                                     counted.
+0x38   longest flush wait            largest wait of a FLUSH counted in the histograms, core cycles,
+                                     saturating at 0xFFFF_FFFF
+0x40   flush wait histogram for      16 words, below
+       global visibility
+0x80   flush wait histogram for      16 words, below
+       persistence
+0xC0   RX frames dropped for RX_ER   frames with RX_ER after the SFD, whatever their length and FCS
+0xC4   RX runt frames                frames shorter than 64 bytes without RX_ER, whatever their FCS
+0xC8   RX oversize frames            frames longer than 1,522 bytes without RX_ER, whatever their FCS
+0xCC   RX frames lost to a receive   the frame being received and the complete frames not yet
+       clock loss                    passed to the parser when the port's receiver is reset for a
+                                     lost receive clock
+0xD0   RoCE packets dropped for      packets with a good ICRC whose P_Key bits 14:0 are not 0x7FFF
+       their P_Key
+====== ============================= ===============================================================
 
-A received frame that is dropped steps exactly one of the words 0x04, 0x08
-and 0xC0 to 0xCC. A frame with RX_ER counts at 0xC0 whatever its length and
-FCS, and a frame of a bad length counts at 0xC4 or 0xC8 whatever its FCS.
-The word 0xCC counts the frame being received and the complete frames not
-yet passed to the parser when the port's receiver is reset for a lost
-receive clock. A packet with a good ICRC whose P_Key bits 14:0 are not
-0x7FFF counts at 0xD0 (beadwork-rnic RoCEv2 Packet Units, section 3).
+The words 0x00 to 0x20 and 0xC0 to 0xD0 count frames also while the lane
+is stopped by a lane reset handshake or a power failure, or is failed. A
+received frame that is dropped steps exactly one of the words 0x04, 0x08
+and 0xC0 to 0xCC.
 
 A read returns the count of every event before the cycle after the one in
 which the bus accepts it. An event in that cycle is counted by the next
