@@ -96,9 +96,16 @@ Port                 Dir   Meaning
 Byte lane b holds eight data bits on ``sramc_dq[9b+7:9b]`` and an even
 parity bit on ``sramc_dq[9b+8]``, so the nine bits of a lane always hold an
 even number of ones. The mapping of channel byte addresses to byte lanes is
-given in the Specification, section 5. While the SRAM clock domain is in
-reset, ``sramc_ce_n`` and ``sramc_we_n`` are high and ``sramc_dq`` is not
-driven.
+given in the Specification, section 5.
+
+When the SRAM clock domain is reset, ``sramc_ce_n``, ``sramc_we_n``,
+``sramc_oe_n`` and every ``sramc_bw_n`` bit are high from the third falling
+edge of ``sramc_clk`` after the reset asserts until the reset ends. A write
+command that reaches the pins before then is followed by its own data, and
+``sramc_dq`` is released after the last such word. The SRAM therefore
+samples write commands at up to three rising edges of ``sramc_clk`` after
+the reset asserts while the clock runs, and at the first two after the
+clock returns when it stopped during the reset.
 
 2.4 Board controller and flash
 ------------------------------

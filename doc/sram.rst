@@ -563,13 +563,15 @@ was issued.
 6.3 Pins in reset and sleep
 ---------------------------
 
-While ``sram_rst`` is asserted the command outputs are CE, WE and OE high,
-every byte write enable high, ADV/LD and the clock enable low and ZZ low.
-The three data stages have no reset, so the data of a write command already
-at the pins is still driven in the first three cycles of a reset, and only
-then is DQ released. Without this the SRAM would write an undriven bus into
-the enabled bytes of up to two words when a reset cuts a write burst short.
-A write command still inside the controller is dropped.
+The controller takes ``sram_rst`` through a register of its own, so its
+command outputs are CE, WE and OE high, every byte write enable high,
+ADV/LD and the clock enable low and ZZ low from the second ``sram_clk`` edge
+after ``sram_rst`` asserts, and the pins follow at the third, for the rest
+of the reset. A write command that reaches the pins at the first or second
+edge is followed by its own data, because the three data stages have no
+reset, and DQ is released after the last such word. Without this the SRAM
+would write an undriven bus into the enabled bytes of up to two words when
+a reset cuts a write burst short. A later write command is dropped.
 
 When the controller parks after a drain it holds CE high for three cycles
 after the last write data has been counted, one of them for its registered
