@@ -92,8 +92,9 @@ and dropped by the parser.
 
 A FLUSH carries a 4-byte FETH after the BTH, followed by a RETH. FETH bits
 3:0 are the placement type (1 global visibility, 2 persistence) and bits 5:4
-the selectivity level (0 memory range, 1 whole region). An ATOMIC WRITE
-carries a RETH and exactly 8 bytes of payload. COMPARE SWAP and FETCH ADD
+the selectivity level (0 memory range, 1 whole region). FETH bits 31:6 are
+reserved and ignored. An ATOMIC WRITE carries a RETH and exactly 8 bytes of
+payload, and the RETH's DMA length is ignored. COMPARE SWAP and FETCH ADD
 carry an AtomicETH.
 
 4 Queue Pairs and Memory Regions
@@ -532,13 +533,15 @@ all 32 are in use, the lane takes no further request until one has left.
 ---------------
 
 A duplicate WRITE packet is not executed. When its AckReq bit is set it is
-answered with an ACK carrying its own PSN and the current MSN. A duplicate
-FLUSH is executed again as a new query and answered with its own PSN once that
-query's coverage holds. A duplicate READ is executed again, after the same
-region check as a new one. A duplicate READ that fails the check is dropped
+answered with an ACK carrying its own PSN. A duplicate FLUSH is executed
+again as a new query and answered with its own PSN once that query's
+coverage holds. A duplicate READ is executed again, after the same region
+check as a new one. A duplicate READ that fails the check is dropped
 silently, and one of length zero is answered like a new zero-length READ. A
 duplicate atomic is answered from the result cache and never executed again.
-A duplicate whose payload exceeds the path MTU is dropped silently.
+A duplicate whose payload exceeds the path MTU is dropped silently. Every
+duplicate that is answered, FLUSH, READ and atomic included, carries the
+QP's current MSN, the count of messages completed before it arrived.
 
 A retried FLUSH whose range is already persistent is answered at once.
 Otherwise its new query may also cover writes that followed the original,
