@@ -29,7 +29,7 @@ with them, and each run record names its commit.
 | Pin and bank plan, 180 of 259 pins, drive, slew and pull on every pin | done, the same pins as release 1.0, checked against the Trellis database on every CI run |
 | Clock plan, two PLLs, PLL B phase detector at 25 MHz | done |
 | Interface timing budgets | written, every PHY, SRAM, flash, board and FPGA I/O figure marked assumed |
-| Skeleton image with every port placed | synthesizes, routes on seed 1, packs (runs/skeleton) |
+| Skeleton image with every port placed, a placement and packing check only | synthesizes, routes on seed 1, packs (runs/skeleton). Its placeholder core drives write commands and data on both SRAM channels from the end of every reset, so it must never be loaded on a board whose SRAM holds data |
 | Specification, interface, design review, budgets, floorplan, user guide | written (doc/) |
 | Protocol models | `make model` passes 14 runs, 5 clean and 9 broken configurations failing as required (runs/model) |
 | Every request type: WRITE, FLUSH of both placement types, READ, COMPARE SWAP, FETCH ADD, ATOMIC WRITE, retries, zero length, NAKs, ARP | served end to end through both lanes; all 29 short top-level scenarios pass in CI, resets and lane resets with READs and atomics in flight, the first access after each reset, the management paths, a READ backlog and the flush wait histograms among them |
@@ -58,7 +58,7 @@ packed, and the full design synthesized and packed for the device. Each
 stage of the device flow runs again only when the content of its inputs
 changes. From a fresh clone of commit c65db76, with an empty HOME, it passed all 24
 targets in 30.7 minutes on this machine, over the 20 minutes aimed at
-(known issue 33).
+(known issue 32).
 
 | Target | Does |
 |---|---|
@@ -176,12 +176,17 @@ Weaknesses and doubts:
 14. The parser does not check the UDP checksum or the TTL.
 15. The tracker clears itself for about 1,030 core cycles after a reset
     before it takes a command, and the result cache for 1,025 cycles.
-16. On an SRAM domain reset the data of writes already at the pins is
-    driven for up to three more cycles, and the channel's synchronous logic
-    takes the reset one SRAM cycle after the domain. The SRAM end's alive
-    flag takes the domain reset asynchronously (DR-26), so writes dispatched
-    in the two or three core cycles before the core sees it fall are lost,
-    as the specification allows for an SRAM reset.
+16. The SRAM controller takes the SRAM domain reset through a register of
+    its own, one SRAM cycle after the domain, and its outputs pass through
+    the I/O registers, so the command pins are high only from the third SRAM
+    clock cycle of the reset (beadwork-rnic Interface, section 2.3). The
+    SRAM still samples write commands at up to three of its clock edges
+    after the reset asserts while the clock runs, and at the first two after
+    the clock returns from a PLL A loss, each with its own data, because the
+    data stages have no reset. The SRAM end's alive flag takes the domain
+    reset asynchronously (DR-26), so writes dispatched in the two or three
+    core cycles before the core sees it fall are lost, as the specification
+    allows for an SRAM reset.
 17. The SPI slave holds one outstanding request and the statistics need
     reads at least three cycles apart, which the bus guarantees. PHY
     interrupt status bits are levels.
@@ -209,22 +214,20 @@ Weaknesses and doubts:
 21. The response queue sends every ACK as its own frame and merges none.
     The transport refuses a WRITE FIRST whose DMA length is 1,024 bytes or
     less.
-22. A retried atomic is answered with the QP's current MSN, which the
-    specification leaves open.
-23. Each port's traffic, the ARP requests of a reset among it, comes from
+22. Each port's traffic, the ARP requests of a reset among it, comes from
     random sources of its own, and the 24 short scenarios of commit a3ef25e,
     run by hand, offered the same traffic in the normal and coverage builds. Traffic
     still follows the design's timing where a QP is refused, a port is
     paused, two processes of one port enqueue at once (no scenario does) or
     a matching COMPARE SWAP reads the reference model. The comparison is a
     release bar only, and only `top_basic` is compared with the netlist.
-24. After a PLL loss the bench accepts any frame with a bad FCS that starts
+23. After a PLL loss the bench accepts any frame with a bad FCS that starts
     within 64 µs of the loss, not only the frames cut by the clock stop.
-25. The PHY MDIO addresses of the board are not known, and the bench
+24. The PHY MDIO addresses of the board are not known, and the bench
     assumes PHY n at address n + 1. The flash model protects the whole array
     while WP# is low. The management block's bus time-out for a lane that
     does not answer is reached only in its unit bench.
-26. The netlist smoke test judges atomics at the SRAM pins, because
+25. The netlist smoke test judges atomics at the SRAM pins, because
     synthesis removes the atomic dispatch probe. The pin check cannot tell
     an atomic's read from a READ fetch of the same pair after the atomic's
     dispatch, does not judge an atomic that took its pair from the queue at
@@ -234,7 +237,7 @@ Weaknesses and doubts:
     and runs in CI only on synthetic traces and in `tb-early-atomic`. No
     Gray checker is bound to the read return FIFO's fetch pointer in the
     netlist bench.
-27. The read tags of the SRAM controller became a packed array for Icarus.
+26. The read tags of the SRAM controller became a packed array for Icarus.
     The two enum rewrites of that change were proven equal to the old code
     in Yosys, but the packed array was not (the bounded check timed out).
     The timing changes of release 1.1 in the parser, the MAC, the SRAM
@@ -242,14 +245,14 @@ Weaknesses and doubts:
     shown to keep their behaviour by the unit and top-level benches and
     new assertions only, not by an equivalence check, and the shallow
     SRAM decisions rely on Yosys keeping nets marked keep.
-28. A dispatch waits one cycle in the sequencer for the registered credit
+27. A dispatch waits one cycle in the sequencer for the registered credit
     comparison, and a tracker request one cycle in its register.
     Single-word WRITEs take 11.16 core cycles per command in the sequencer
     bench, and WRITEs alternating with FLUSHes 14.57 (14.07 before the
     register). The dispatch handshake from the sequencer to the channel is
     still combinational both ways, because the credit rule needs the take
     and the copy in the same cycle.
-29. The flush wait check bounds a wait from below only for FLUSHes with no
+28. The flush wait check bounds a wait from below only for FLUSHes with no
     frame on either pin direction for 30 µs before them, which all land in
     word 0, so a fault that moves a wait that is not the longest into a
     lower word is caught only if it moves the longest wait; 36 of the 58
@@ -262,19 +265,19 @@ Weaknesses and doubts:
     the bound must be derived again when the packet path changes. Duplicate
     FLUSHes are counted only in `top_flush_wait_reads`, and the stand-in
     counts every FLUSH in word 0.
-30. A counted FLUSH can go unanswered after a lane reset, a power fail or a
+29. A counted FLUSH can go unanswered after a lane reset, a power fail or a
     transmit reset, and a FLUSH without a live range is reported with a wait
     of zero however long it waited for its response entry (doc/management,
     section 6.3).
-31. The crossing table is checked against routed netlists only at a
+30. The crossing table is checked against routed netlists only at a
     release. A renamed source flop (crossing T10) left two crossings
     unlisted until run H found it (runs/design-6).
-32. Planted faults F011 and F012 were drawn from line spans of the
+31. Planted faults F011 and F012 were drawn from line spans of the
     statistics block, which `tools/faults.py` now allows, rather than from
     the whole file. The MAC's length FIFO repeats the structure of the
     common asynchronous FIFO with a registered room flag, because the
     common FIFO has no such option.
-33. CI takes 30.7 minutes from a fresh clone (commit c65db76), against the
+32. CI takes 30.7 minutes from a fresh clone (commit c65db76), against the
     20 minutes aimed at. The planted faults take 30.5 of them: each of the
     twelve rows builds the bench that catches it on its own copy of the
     design, and F011 and F012 build the whole top-level bench for the flush
