@@ -31,7 +31,7 @@ Target                      Bar
 =========================== ===================================================================
 ``release-synth``           synthesis of ``flow/design.f`` into ``build/release/synth/``
 ``release-pnr``             every clock met on the committed seed and on one of three others
-``release-hold``            hold met on the committed seed and one other, hold probe rejected
+``release-hold``            hold met on the committed seed and one other, each probe as expected
 ``release-pins``            every port has its pin and I/O standard
 ``release-crossings``       every clock crossing listed, synchronized and bounded when routed
 ``release-netlist``         basic scenario passes on the synthesized netlist
@@ -74,6 +74,8 @@ committed seed (``FLOW_SEED`` of ``flow/flow.mk``) and on the next three
 seeds that differ from it. The four nextpnr-ecp5 processes run side by side
 with one thread each, each in its own folder ``build/release/seed-N/``, and
 with the device, LPF files, pre-place script and placer of the normal flow.
+A post-route script also writes the routed delay at every clock pin
+(section 3.2).
 Neither ``--timing-allow-fail`` nor ``--lpf-allow-unconstrained`` is given.
 Each seed is then judged by ``flow/check_timing.py``, which fails on any
 nextpnr error, any clock without its LPF constraint and any clock that misses
@@ -90,29 +92,106 @@ design be placed and routed as in the normal flow, without the capture
 bound. The setup bar is then reported as not checked, whatever the seeds
 achieve, and row P01 of the crossing table fails.
 
+3.2 Hold
+--------
+
 nextpnr-ecp5 0.11.1 reports no hold result, but its JSON report with
 ``--detailed-timing-report`` gives the minimum and the maximum arrival at
-every register input, measured from the launching clock edge and including
-the clock-to-output delay. ``tools/hold_check.py`` takes the minimum arrival
-of every input whose launching and capturing clock are the same, subtracts
-the largest hold time of that input pin in the Trellis timing database for
-speed grade 8, and subtracts an assumed clock skew of 0.30 ns within one
-global clock. nextpnr models a global clock without skew, so the skew is
-an assumed figure. A pin that the database gives no hold time for stops the
-check. For the ODDRX1F data inputs, which the database does not list, the
-figure of the output register of the same cell is used. Inputs on
-asynchronous crossings are left to the crossing check, and a capture clock
-that nextpnr derives from the launch clock through logic fails the check,
-because its skew is not bounded by the report.
+every register input. An arrival is measured from the clock edge at the
+clock's source and holds the routed delay to the launching flop's clock pin
+and its clock-to-output delay. The post-route script
+``tools/clock_delays.py`` writes the routed delay at every clock pin of a
+seed to ``clock_delays.json``. ``tools/hold_check.py`` computes the slack of
+every input whose launching and capturing clock are the same as its minimum
+arrival, less the routed delay to the capturing clock pin, less the largest
+hold time of that input pin in the Trellis timing database for speed grade
+8, less an assumed skew of 0.30 ns within one clock. nextpnr gives every pin
+of the global network a clock delay of zero, so on the design's global
+clocks the assumed skew is the only skew counted. For the ODDRX1F data
+inputs, which the database does not list, the figure of the output register
+of the same cell is used.
 
-``release-hold-probe`` routes ``tests/cases/hold_probe.sv``, a flop pair
-whose capture clock is the launch clock delayed through eight LUTs.
-nextpnr puts the capture edge 1.83 ns after the launch edge, and the check
-must reject the probe. ``release-hold`` then checks the four seeds. The
-hold bar is met when the probe is rejected and the committed seed and at
-least one other meet hold on every clock.
+The check rejects a report by one of the rules below. A report that cannot
+be read, lacks a section or holds an entry that cannot be parsed, and an
+input whose hold time or clock pin delay is unknown, stop the check, and
+such a report is never counted as met.
 
-3.2 Pins
+============== ==========================================================================
+Rule           Rejects
+============== ==========================================================================
+``same-clock`` an input whose launching and capturing clock are the same, with a
+               negative slack
+``derived``    an input whose capturing clock nextpnr derives from its launching clock
+               through logic, whatever its slack, because the report does not bound the
+               skew between the two
+============== ==========================================================================
+
+Inputs on crossings between unrelated clocks are left to the crossing check.
+Inputs launched on the opposite edge of their own clock have half a period
+of hold margin and are counted in the output.
+
+``release-hold-probe`` routes the three probe designs of ``tests/cases/``
+below, each with its clock pin delays.
+
+======================== ==================================================== =============
+Probe                    Design                                               Slack before
+                                                                              skew
+======================== ==================================================== =============
+``hold_probe.sv``        capture clock is the launch clock delayed through    not bounded
+                         eight LUTs
+``hold_probe_skew.sv``   two flops one tile apart on a clock that stays on    0.264 ns
+                         fabric routing
+``hold_probe_ram.sv``    a flop on the slice nearest to a block RAM's CSB0    0.116 ns
+                         pin, on a global clock
+======================== ==================================================== =============
+
+In ``hold_probe_skew.sv`` nextpnr routes the clock to the launching flop in
+1.442 ns and to the capturing flop in 1.854 ns. The minimum arrival at the
+capturing flop's M input is 2.349 ns and its hold time is 0.231 ns, so the
+slack before skew is 2.349 − 1.854 − 0.231 = 0.264 ns. In
+``hold_probe_ram.sv`` both clock pins are on the global network, the
+minimum arrival at CSB0 is 0.413 ns and its hold time is 0.297 ns, which
+leaves 0.116 ns. Both figures are those of the probes as
+``release-hold-probe`` routes them on seed 1. ``release-hold`` checks the
+probes as follows. With ``--expect-violation`` the check passes only when
+the named rule rejects the probe and no other rule or stop is seen.
+
+======================== ========== ==================================
+Probe                    Skew       Expected
+======================== ========== ==================================
+``hold_probe.sv``        0.30 ns    rejected by ``derived`` alone
+``hold_probe_skew.sv``   0.30 ns    rejected by ``same-clock`` alone
+``hold_probe_ram.sv``    0.30 ns    rejected by ``same-clock`` alone
+``hold_probe_skew.sv``   0.25 ns    met
+``hold_probe_ram.sv``    0.10 ns    met
+``hold_probe_ram.sv``    0.15 ns    rejected by ``same-clock`` alone
+======================== ========== ==================================
+
+The first three rows show that each rule alone rejects a probe at the skew
+that the design must meet, and that the same-clock rule does so on a
+global clock as well as on a fabric one. A rejection at one skew and a pass
+at a lower one hold the slack that the check computes between the two
+skews. For the fabric pair this catches an error of more than 0.036 ns
+upwards or 0.014 ns downwards, and for the block RAM one of more than
+0.034 ns upwards or 0.016 ns downwards. The fabric pair exercises the
+capturing clock pin delay, which is zero on a global clock, and the block
+RAM probe a hold time from the RAM entry of the database. The second flop
+of the block RAM probe, on the same clock with positive slack, makes sure
+that the check keeps the worse of two inputs.
+
+The probes do not show that the assumed skew is right. Every clock pin of
+the design is on the global network (the seven clock nets of the release
+place and route of commit 4ee6636 have 36,908 clock pins, all with a routed
+delay of zero), so its hold result rests on the assumed 0.30 ns alone,
+which no routed figure confirms. Errors in the check smaller than the windows above, such as the
+smallest hold time of the database taken instead of the largest (0.035 ns
+less for the M input), are not caught.
+
+``release-hold`` then checks the four seeds. The hold bar is met when every
+probe ends as expected and the committed seed and at least one other meet
+hold on every clock.
+
+3.3 Pins
 --------
 
 ``flow/pinplan.py check --netlist`` compares the top-level ports of the
@@ -122,7 +201,7 @@ netlist and the table differ by a port, when a pin is used twice or is not a
 pin of the package in the Trellis database, when a bank rule of the pin plan
 is broken, and when ``constraints/pins.lpf`` no longer matches the table.
 
-3.3 Clock crossings
+3.4 Clock crossings
 -------------------
 
 Every crossing of the design is listed in ``constraints/crossings.csv``,
@@ -233,7 +312,7 @@ section           routed report without ``detailed_net_timings``          fail, 
 unparsed          a table row with four fields                            fail, cannot run
 ================= ======================================================= ==================
 
-3.4 Line coverage
+3.5 Line coverage
 -----------------
 
 The top-level testbench is built again with ``--coverage-line`` into
@@ -257,7 +336,7 @@ The testbench, its models and the ECP5 cell models are outside ``rtl/`` and
 are never counted. The lines never hit are written to
 ``build/release/coverage/missed.txt``.
 
-3.5 Netlist smoke test
+3.6 Netlist smoke test
 ----------------------
 
 The JSON netlist of ``release-synth``, which is the one that is placed and
@@ -313,7 +392,7 @@ the result cache answers. The bar also requires that the checker's summary
 counts at least one atomic read at the SRAM pins, so a run in which the pin
 check never matched a read cannot pass.
 
-3.6 Same traffic in every build
+3.7 Same traffic in every build
 -------------------------------
 
 ``release-traffic`` runs ``make tb-traffic`` with its builds in
@@ -335,7 +414,7 @@ twenty minutes, because it needs a line coverage build of the bench of its
 own. That build takes about as long as the normal one, 7 to 12 minutes on
 this machine depending on the load.
 
-3.7 Four-state run
+3.8 Four-state run
 ------------------
 
 ``tb/four_state/tb_four_state.sv`` runs ``beadwork_top`` from its RTL in
@@ -364,7 +443,7 @@ same bench on the skeleton image, once clean and once with ``+plant_x``,
 which forces ``mgmt_int_n`` to X for 100 ns after reset. The clean run must
 pass and the planted run must fail.
 
-3.8 Full-length runs
+3.9 Full-length runs
 --------------------
 
 ``release-long`` runs ``make tb-long`` with its build in
@@ -373,13 +452,13 @@ beadwork-rnic Testbench, section 6.4. Each fails by itself when a port
 falls below its expected rate. The bar is met when the run passes and its
 log holds the achieved rate of both ports of every scenario.
 
-3.9 Bitstream
--------------
+3.10 Bitstream
+--------------
 
 ``release-pack`` runs ecppack on the routed configuration of the committed
 seed and writes ``build/release/seed-N/beadwork_top.bit``.
 
-3.10 Interface budgets
+3.11 Interface budgets
 ----------------------
 
 ``release-budgets`` runs ``tools/budget_check.py`` on the pin table and the

@@ -55,32 +55,57 @@ release-seed-%:
 # Hold
 # -----------------------------------------------------------------------------
 # nextpnr reports no hold result, so the slack at every register input is
-# taken from the minimum arrival of its detailed report and the hold times of
-# the Trellis timing database. The clock skew within one global clock is an
-# assumed figure (doc/release section 3.1).
+# taken from the minimum arrival of its detailed report, the routed delay to
+# the capturing clock pin and the hold times of the Trellis timing database.
+# The clock skew within one clock is an assumed figure (beadwork-rnic Release
+# Flow, section 3.2).
 RELEASE_HOLD_CELLS := $(or $(TRELLIS_TIMING),/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json)
 RELEASE_HOLD_SKEW  := 0.30
-RELEASE_HOLD_CHECK := $(RELEASE_PYTHON) tools/hold_check.py --cells $(RELEASE_HOLD_CELLS) --skew $(RELEASE_HOLD_SKEW)
+RELEASE_HOLD_CHECK := $(RELEASE_PYTHON) tools/hold_check.py --cells $(RELEASE_HOLD_CELLS)
+RELEASE_HOLD_PROBE := $(RELEASE_DIR)/hold_probe
 
-# A flop pair with a known hold violation, which the check must reject
+# Flop pairs with known hold violations, each for one rule of the check
 release-hold-probe:
-	rm -rf $(RELEASE_DIR)/hold_probe && mkdir -p $(RELEASE_DIR)/hold_probe
-	yosys -q -p "read_verilog -sv tests/cases/hold_probe.sv; synth_ecp5 -top hold_probe; \
-	  write_json $(RELEASE_DIR)/hold_probe/hold_probe.json"
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(RELEASE_DIR)/hold_probe/hold_probe.json \
-	  --lpf tests/cases/hold_probe.lpf --seed 1 --threads 1 \
-	  --report $(RELEASE_DIR)/hold_probe/pnr_report.json --detailed-timing-report \
-	  -l $(RELEASE_DIR)/hold_probe/pnr.log > /dev/null 2>&1
+	rm -rf $(RELEASE_HOLD_PROBE) && mkdir -p $(RELEASE_HOLD_PROBE)
+	for probe in hold_probe hold_probe_skew hold_probe_ram; do \
+	  yosys -q -p "read_verilog -sv tests/cases/$$probe.sv; synth_ecp5 -top $$probe; \
+	    write_json $(RELEASE_HOLD_PROBE)/$$probe.json" || exit 1; \
+	  CLOCK_DELAYS=$(RELEASE_HOLD_PROBE)/$$probe.clocks.json nextpnr-ecp5 -q $(FLOW_DEVICE) \
+	    --json $(RELEASE_HOLD_PROBE)/$$probe.json --lpf tests/cases/$$probe.lpf --seed 1 --threads 1 \
+	    --post-route tools/clock_delays.py --report $(RELEASE_HOLD_PROBE)/$$probe.report.json \
+	    --detailed-timing-report -l $(RELEASE_HOLD_PROBE)/$$probe.log || exit 1; \
+	done
 
-# Met on the committed seed and on one of the others, with the probe rejected
+# Each same-clock probe is also checked at two skews around its slack before
+# skew, 0.264 ns for the fabric clock pair and 0.116 ns for the block RAM.
+# Rejected at the upper and met at the lower, its slack as computed by the
+# check is held to the window between them.
+RELEASE_HOLD_WINDOWS := hold_probe_skew:0.25:0.30 hold_probe_ram:0.10:0.15
+
+# Met on the committed seed and on one of the others, each probe rejected by its own rule
 release-hold: release-hold-probe
-	@$(RELEASE_HOLD_CHECK) --expect-violation probe=$(RELEASE_DIR)/hold_probe/pnr_report.json; probe=$$?; \
+	@probes=0; \
+	probe() { \
+	  name=$$1; skew=$$2; shift 2; \
+	  $(RELEASE_HOLD_CHECK) --skew $$skew "$$@" \
+	    $$name=$(RELEASE_HOLD_PROBE)/$$name.report.json,$(RELEASE_HOLD_PROBE)/$$name.clocks.json || probes=1; \
+	}; \
+	probe hold_probe $(RELEASE_HOLD_SKEW) --expect-violation derived; \
+	probe hold_probe_skew $(RELEASE_HOLD_SKEW) --expect-violation same-clock; \
+	probe hold_probe_ram $(RELEASE_HOLD_SKEW) --expect-violation same-clock; \
+	for window in $(RELEASE_HOLD_WINDOWS); do \
+	  name=$${window%%:*}; lower=$$(echo $$window | cut -d: -f2); upper=$${window##*:}; \
+	  probe $$name $$lower; \
+	  probe $$name $$upper --expect-violation same-clock; \
+	done; \
 	met=""; \
 	for seed in $(RELEASE_SEEDS); do \
-	  $(RELEASE_HOLD_CHECK) seed-$$seed=$(RELEASE_DIR)/seed-$$seed/pnr_report.json && met="$$met $$seed"; \
+	  $(RELEASE_HOLD_CHECK) --skew $(RELEASE_HOLD_SKEW) \
+	    seed-$$seed=$(RELEASE_DIR)/seed-$$seed/pnr_report.json,$(RELEASE_DIR)/seed-$$seed/clock_delays.json \
+	    && met="$$met $$seed"; \
 	done; \
-	echo "hold met on seeds:$${met:- none}, probe $$([ $$probe = 0 ] && echo rejected || echo NOT rejected)"; \
-	[ $$probe = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
+	echo "hold met on seeds:$${met:- none}, probes $$([ $$probes = 0 ] && echo 'as expected' || echo 'NOT as expected')"; \
+	[ $$probes = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
 
 release-pnr: release-synth
 	$(MAKE) --no-print-directory -j4 $(addprefix release-seed-,$(RELEASE_SEEDS))

@@ -12,7 +12,7 @@ import sys
 # Bars in the order of the summary, with the file each one is judged from
 BARS = (
     ("setup",       "timing met on the committed seed and one of three others"),
-    ("hold",        "hold met on the committed seed and one other, probe rejected"),
+    ("hold",        "hold met on committed seed and one other, probes rejected"),
     ("pins",        "every port has its pin and I/O standard"),
     ("crossings",   "every clock crossing listed, synchronized and bounded"),
     ("crossings-test", "crossing check catches its planted faults"),
