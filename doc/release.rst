@@ -7,8 +7,9 @@ beadwork-rnic Release Flow
 
 A release is judged by one make target, ``make release``, which runs the
 full-size work that CI leaves out. It synthesizes the design once, places and
-routes it on four seeds side by side, checks every clock crossing against the
-routed delays, measures the line coverage of the testbench, runs the basic
+routes it on four seeds side by side, checks hold and the routed delay of
+every SRAM read input, checks every clock crossing against the routed
+delays, measures the line coverage of the testbench, runs the basic
 scenario on the synthesized netlist, checks that the normal, coverage and
 netlist builds of the bench offer the same traffic, makes a short
 four-state run in Icarus,
@@ -23,8 +24,8 @@ never reported as met, and the release is made only when every bar is met.
 
 The targets are listed below. ``make release`` starts the bars that need no
 netlist at once, beside synthesis. After synthesis it runs place and route,
-hold, crossings and packing in turn, and beside them the pin check and the
-netlist smoke test followed by the traffic comparison.
+hold, SRAM read capture, crossings and packing in turn, and beside them the
+pin check and the netlist smoke test followed by the traffic comparison.
 
 =========================== ===================================================================
 Target                      Bar
@@ -32,6 +33,8 @@ Target                      Bar
 ``release-synth``           synthesis of ``flow/design.f`` into ``build/release/synth/``
 ``release-pnr``             every clock met on the committed seed and on one of three others
 ``release-hold``            hold met on the committed seed and one other, each probe as expected
+``release-capture``         every SRAM read input within the budget's pad-to-flop figures on the
+                            committed seed and one other, and ``release-capture-test`` passed
 ``release-pins``            every port has its pin and I/O standard
 ``release-crossings``       every clock crossing listed, synchronized and bounded when routed
 ``release-netlist``         basic scenario passes on the synthesized netlist
@@ -191,7 +194,56 @@ less for the M input), are not caught.
 probe ends as expected and the committed seed and at least one other meet
 hold on every clock.
 
-3.3 Pins
+3.3 SRAM read capture
+---------------------
+
+Each DQ input is captured by a fabric flop that the pre-place script binds
+beside its pad, and nextpnr does not time the path from a pad to that flop.
+The read window of the beadwork-rnic Interface Timing Budgets, section 3.3,
+takes the routed delay of that path from the earliest and latest figures of
+its row "Pad to capture flop, routed". ``tools/capture_check.py`` reads both
+figures from the budgets themselves, finds the pad of every bit of
+``sram0_dq`` and ``sram1_dq`` in the routed netlist ``routed.json`` of a
+seed, and takes the delay from the pad to its flop on ``sram_capture_clk``
+from the ``detailed_net_timings`` section of the seed's report. It fails
+when a read input has no capture flop, when its delay lies outside the two
+figures, and when a section, a port, a pad or the budget row is missing or
+a report entry cannot be parsed.
+
+Parity is not checked on reads, so the ninth bit of each byte lane
+(``sram0_dq`` and ``sram1_dq`` bits 8, 17, 26 and 35) has no capture flop.
+The check is given these eight inputs as unread, reports them as not
+checked, and fails when one of them is captured after all. The other 64
+inputs are checked, and each seed writes the figure of every one to
+``build/release/seed-N/capture.txt``.
+
+``release-capture-test`` plants faults in copies of the committed seed's
+report and of the budgets and runs the check on each. It passes only when
+every case below fails with the expected message. The check's pass on a
+clean report is the bar itself.
+
+========== ============================================================ ===========================
+Case       Input                                                        Expected
+========== ============================================================ ===========================
+long       the longest route of the seed made 0.60 ns longer            fail, that input above
+                                                                        the budget
+tight      budget row with the latest figure set to 0.50 ns             fail, above 0.50 ns
+short      ``sram0_dq[0]`` set to 0.10 ns                               fail, below the budget
+missing    the report entry of ``sram0_dq[16]`` removed                 fail, no capture flop
+unparsed   a delay of ``sram1_dq[0]`` replaced by text                  fail, cannot parse
+section    report without ``detailed_net_timings``                      fail, missing section
+port       a port ``sram2_dq`` that the design does not have            fail, no port
+row        budgets without the pad-to-flop row                          fail, no row
+parity     ``sram1_dq[35]`` not listed as unread                        fail, no capture flop
+captured   ``sram0_dq[0]`` listed as unread                             fail, listed but captured
+========== ============================================================ ===========================
+
+``release-capture`` runs the test and then the check on the four seeds. The
+capture bar is met when the test passes and the committed seed and at
+least one other keep every read input within the figures of the budget
+row. With ``FLOW_CAPTURE=absent`` the bar is not checked and fails.
+
+3.4 Pins
 --------
 
 ``flow/pinplan.py check --netlist`` compares the top-level ports of the
@@ -201,7 +253,7 @@ netlist and the table differ by a port, when a pin is used twice or is not a
 pin of the package in the Trellis database, when a bank rule of the pin plan
 is broken, and when ``constraints/pins.lpf`` no longer matches the table.
 
-3.4 Clock crossings
+3.5 Clock crossings
 -------------------
 
 Every crossing of the design is listed in ``constraints/crossings.csv``,
@@ -312,7 +364,7 @@ section           routed report without ``detailed_net_timings``          fail, 
 unparsed          a table row with four fields                            fail, cannot run
 ================= ======================================================= ==================
 
-3.5 Line coverage
+3.6 Line coverage
 -----------------
 
 The top-level testbench is built again with ``--coverage-line`` into
@@ -336,7 +388,7 @@ The testbench, its models and the ECP5 cell models are outside ``rtl/`` and
 are never counted. The lines never hit are written to
 ``build/release/coverage/missed.txt``.
 
-3.6 Netlist smoke test
+3.7 Netlist smoke test
 ----------------------
 
 The JSON netlist of ``release-synth``, which is the one that is placed and
@@ -392,7 +444,7 @@ the result cache answers. The bar also requires that the checker's summary
 counts at least one atomic read at the SRAM pins, so a run in which the pin
 check never matched a read cannot pass.
 
-3.7 Same traffic in every build
+3.8 Same traffic in every build
 -------------------------------
 
 ``release-traffic`` runs ``make tb-traffic`` with its builds in
@@ -414,7 +466,7 @@ twenty minutes, because it needs a line coverage build of the bench of its
 own. That build takes about as long as the normal one, 7 to 12 minutes on
 this machine depending on the load.
 
-3.8 Four-state run
+3.9 Four-state run
 ------------------
 
 ``tb/four_state/tb_four_state.sv`` runs ``beadwork_top`` from its RTL in
@@ -443,8 +495,8 @@ same bench on the skeleton image, once clean and once with ``+plant_x``,
 which forces ``mgmt_int_n`` to X for 100 ns after reset. The clean run must
 pass and the planted run must fail.
 
-3.9 Full-length runs
---------------------
+3.10 Full-length runs
+---------------------
 
 ``release-long`` runs ``make tb-long`` with its build in
 ``build/release/long/``, the three full-length scenarios of the
@@ -452,13 +504,13 @@ beadwork-rnic Testbench, section 6.4. Each fails by itself when a port
 falls below its expected rate. The bar is met when the run passes and its
 log holds the achieved rate of both ports of every scenario.
 
-3.10 Bitstream
+3.11 Bitstream
 --------------
 
 ``release-pack`` runs ecppack on the routed configuration of the committed
 seed and writes ``build/release/seed-N/beadwork_top.bit``.
 
-3.11 Interface budgets
+3.12 Interface budgets
 ----------------------
 
 ``release-budgets`` runs ``tools/budget_check.py`` on the pin table and the

@@ -17,11 +17,11 @@ RELEASE_SEEDS        := $(FLOW_SEED) $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 
 # bars follow it, place and route and the checks of its results in turn, and
 # the traffic comparison after the netlist smoke test. The netlist bars are
 # skipped when synthesis fails.
-RELEASE_NETLIST_BARS := pnr hold pins crossings netlist traffic pack
+RELEASE_NETLIST_BARS := pnr hold capture pins crossings netlist traffic pack
 RELEASE_BARS         := crossings-test coverage four-state four-state-test long budgets
 
-.PHONY: release release-synth release-pnr release-hold-probe release-hold release-pins \
-        release-crossings release-crossings-test release-coverage release-netlist release-traffic \
+.PHONY: release release-synth release-pnr release-hold-probe release-hold release-capture-test release-capture \
+        release-pins release-crossings release-crossings-test release-coverage release-netlist release-traffic \
         release-four-state release-four-state-test release-long release-pack release-budgets
 
 # -----------------------------------------------------------------------------
@@ -106,6 +106,87 @@ release-hold: release-hold-probe
 	done; \
 	echo "hold met on seeds:$${met:- none}, probes $$([ $$probes = 0 ] && echo 'as expected' || echo 'NOT as expected')"; \
 	[ $$probes = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
+
+# -----------------------------------------------------------------------------
+# SRAM read capture
+# -----------------------------------------------------------------------------
+# Every DQ input must reach its capture flop within the pad-to-flop figures of
+# the read window (beadwork-rnic Interface Timing Budgets, section 3.3). The
+# check reads both figures from that table row, so the budget and the check
+# cannot drift apart.
+RELEASE_CAPTURE_PORTS := --port sram0_dq:36 --port sram1_dq:36
+
+# Parity is not checked on reads, so the ninth bit of each byte lane has no
+# capture flop. The check fails if one of these is captured after all.
+RELEASE_CAPTURE_UNREAD := $(foreach port,sram0_dq sram1_dq,$(foreach bit,8 17 26 35,--unread=$(port)[$(bit)]))
+RELEASE_CAPTURE_CHECK  := $(RELEASE_PYTHON) tools/capture_check.py --budgets doc/budgets.rst \
+                          $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) --clock sram_capture_clk
+RELEASE_CAPTURE_TEST  := $(RELEASE_DIR)/capture_test
+RELEASE_CAPTURE_SEED  := $(RELEASE_DIR)/seed-$(FLOW_SEED)
+RELEASE_CAPTURE_RUN   := $(RELEASE_CAPTURE_SEED)/routed.json
+
+# The check must fail on every fault planted in the committed seed's report.
+# Its pass on a clean report is the bar itself.
+release-capture-test:
+	rm -rf $(RELEASE_CAPTURE_TEST) && mkdir -p $(RELEASE_CAPTURE_TEST)
+	$(RELEASE_PYTHON) tools/plant_report.py --report $(RELEASE_CAPTURE_SEED)/pnr_report.json \
+	  --routed $(RELEASE_CAPTURE_RUN) $(RELEASE_CAPTURE_PORTS) \
+	  $(RELEASE_CAPTURE_TEST)/long.json=add-delay:longest:0.60 \
+	  $(RELEASE_CAPTURE_TEST)/short.json=set-delay:sram0_dq[0]:0.10 \
+	  $(RELEASE_CAPTURE_TEST)/missing.json=drop-input:sram0_dq[16] \
+	  $(RELEASE_CAPTURE_TEST)/unparsed.json=corrupt:sram1_dq[0] \
+	  $(RELEASE_CAPTURE_TEST)/section.json=drop-section:detailed_net_timings > $(RELEASE_CAPTURE_TEST)/plant.txt
+	grep -v '^Pad to capture flop, routed' doc/budgets.rst > $(RELEASE_CAPTURE_TEST)/no_row.rst
+	sed -E '/^Pad to capture flop, routed/s/[0-9.]+ ns( +R *)$$/0.50 ns\1/' doc/budgets.rst > $(RELEASE_CAPTURE_TEST)/tight.rst
+	@passed=0; failed=0; \
+	longest=$$(sed -n 's/.*add-delay on \([^ ]*\) by.*/\1/p' $(RELEASE_CAPTURE_TEST)/plant.txt | sed 's/[][]/\\&/g'); \
+	expect() { \
+	  label=$$1; text=$$2; shift 2; \
+	  if "$$@" > $(RELEASE_CAPTURE_TEST)/$$label.txt 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = 1 ] && grep -q "$$text" $(RELEASE_CAPTURE_TEST)/$$label.txt; then \
+	    echo "ok   $$label"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$label (see $(RELEASE_CAPTURE_TEST)/$$label.txt)"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	expect long "^long: $$longest: .* above the budget" $(RELEASE_CAPTURE_CHECK) \
+	  long=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/long.json; \
+	expect tight "above the budget's 0.50 ns" $(RELEASE_PYTHON) tools/capture_check.py \
+	  --budgets $(RELEASE_CAPTURE_TEST)/tight.rst $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) \
+	  --clock sram_capture_clk tight=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect short "sram0_dq\[0\]: .* below the budget" $(RELEASE_CAPTURE_CHECK) \
+	  short=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/short.json; \
+	expect missing "sram0_dq\[16\]: no capture flop" $(RELEASE_CAPTURE_CHECK) \
+	  missing=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/missing.json; \
+	expect unparsed "cannot parse net entry" $(RELEASE_CAPTURE_CHECK) \
+	  unparsed=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/unparsed.json; \
+	expect section "no detailed_net_timings section" $(RELEASE_CAPTURE_CHECK) \
+	  section=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/section.json; \
+	expect port "no port sram2_dq" $(RELEASE_CAPTURE_CHECK) --port sram2_dq:36 \
+	  port=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect row "0 rows start with" $(RELEASE_PYTHON) tools/capture_check.py --budgets $(RELEASE_CAPTURE_TEST)/no_row.rst \
+	  $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) --clock sram_capture_clk \
+	  row=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect parity "sram1_dq\[35\]: no capture flop" $(RELEASE_PYTHON) tools/capture_check.py --budgets doc/budgets.rst \
+	  $(RELEASE_CAPTURE_PORTS) $(filter-out --unread=sram1_dq[35],$(RELEASE_CAPTURE_UNREAD)) --clock sram_capture_clk \
+	  parity=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect captured "sram0_dq\[0\]: listed as unread, but captured" $(RELEASE_CAPTURE_CHECK) --unread=sram0_dq[0] \
+	  captured=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	echo "capture test: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Met on the committed seed and on one of the others, with every planted fault caught
+release-capture:
+	@if [ "$(FLOW_CAPTURE)" = absent ]; then echo "capture: not checked, FLOW_CAPTURE=absent"; exit 1; fi; \
+	$(MAKE) --no-print-directory release-capture-test; test=$$?; \
+	met=""; \
+	for seed in $(RELEASE_SEEDS); do \
+	  $(RELEASE_CAPTURE_CHECK) --table $(RELEASE_DIR)/seed-$$seed/capture.txt \
+	    seed-$$seed=$(RELEASE_DIR)/seed-$$seed/routed.json,$(RELEASE_DIR)/seed-$$seed/pnr_report.json \
+	    && met="$$met $$seed"; \
+	done; \
+	echo "DQ pad to capture flop within the read budget on seeds:$${met:- none}, self-test $$([ $$test = 0 ] && echo passed || echo FAILED)"; \
+	[ $$test = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
 
 release-pnr: release-synth
 	$(MAKE) --no-print-directory -j4 $(addprefix release-seed-,$(RELEASE_SEEDS))
@@ -351,7 +432,7 @@ release:
 	for name in $(RELEASE_BARS); do bar $$name & done; \
 	$(MAKE) --no-print-directory release-synth > $(RELEASE_DIR)/bars/synth.log 2>&1; \
 	if [ $$? = 0 ]; then \
-	  { bar pnr; bar hold; bar crossings; bar pack; } & bar pins & { bar netlist; bar traffic; } & \
+	  { bar pnr; bar hold; bar capture; bar crossings; bar pack; } & bar pins & { bar netlist; bar traffic; } & \
 	else \
 	  for name in $(RELEASE_NETLIST_BARS); do skip $$name; done; \
 	fi; \

@@ -13,6 +13,7 @@ import sys
 BARS = (
     ("setup",       "timing met on the committed seed and one of three others"),
     ("hold",        "hold met on committed seed and one other, probes rejected"),
+    ("capture",     "every DQ pad to capture flop within the SRAM read budget"),
     ("pins",        "every port has its pin and I/O standard"),
     ("crossings",   "every clock crossing listed, synchronized and bounded"),
     ("crossings-test", "crossing check catches its planted faults"),
