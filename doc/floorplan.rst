@@ -27,9 +27,12 @@ Plan gives. The management block serves both lanes from the bottom banks.
 The pre-place script of the flow binds each SRAM read capture flop, the
 flop on ``sram_capture_clk`` whose data comes from a DQ pad, to the first
 logic column beside its pad row (column 2 on the left, column 124 on the
-right), in the slice of the same letter as the pad. This keeps the
-pad-to-flop delay short and the same from run to run, because nextpnr does
-not time a path from a pad.
+right), in the slice of the same letter as the pad. nextpnr does not time a
+path from a pad, so the binding keeps that route short. The router still
+takes a different path from one run to the next, 0.40 to 1.15 ns over the
+four seeds of the release place and route of commit 4ee6636, so the
+release flow checks the delay of every read input against the SRAM read
+budget (beadwork-rnic Release Flow, section 3.3).
 
 The optional lane regions are listed below. They are made only with
 ``FLOW_FLOORPLAN=lanes``.

@@ -67,10 +67,13 @@ Flash clock              USRMCLK      none                  USRMCLKTS tied low
 
 An ECP5 I/O cell has one clock for its input and output registers. The DQ
 pins already use that clock for ``sram_clk``, so the read data is captured
-in fabric flops clocked by ``sram_capture_clk``. During placement
-``flow/place_capture.py`` holds each capture flop within six logic columns
-and two rows of its pad, and the routed delay from pad to flop is part of
-the SRAM read budget in the interface timing budgets.
+in fabric flops clocked by ``sram_capture_clk``. Before placement
+``flow/place_capture.py`` binds each capture flop to the logic column beside
+its pad (column 2 on the left edge, column 124 on the right), in the pad's
+row and in the slice of the pad's letter. The ninth bit of each byte lane
+is not read and has no capture flop. The routed delay from pad to flop is
+part of the SRAM read budget (beadwork-rnic Interface Timing Budgets,
+section 3.3), and the release flow checks it on every read input.
 
 The DQ drive enable is one OFS1P3DX per pin, kept apart in synthesis. Each
 packs into the tristate register of its I/O cell, and the bus turns around
