@@ -17,11 +17,11 @@ RELEASE_SEEDS        := $(FLOW_SEED) $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 
 # bars follow it, place and route and the checks of its results in turn, and
 # the traffic comparison after the netlist smoke test. The netlist bars are
 # skipped when synthesis fails.
-RELEASE_NETLIST_BARS := pnr hold pins crossings netlist traffic pack
+RELEASE_NETLIST_BARS := pnr hold capture pins crossings netlist traffic pack
 RELEASE_BARS         := crossings-test coverage four-state four-state-test long budgets
 
-.PHONY: release release-synth release-pnr release-hold-probe release-hold release-pins \
-        release-crossings release-crossings-test release-coverage release-netlist release-traffic \
+.PHONY: release release-synth release-pnr release-hold-probe release-hold release-capture-test release-capture \
+        release-pins release-crossings release-crossings-test release-coverage release-netlist release-traffic \
         release-four-state release-four-state-test release-long release-pack release-budgets
 
 # -----------------------------------------------------------------------------
@@ -39,9 +39,10 @@ release-synth:
 # bound was not checked.
 release-seed-%:
 	rm -rf $(RELEASE_DIR)/seed-$* && mkdir -p $(RELEASE_DIR)/seed-$*
-	FLOW_CAPTURE=$(FLOW_CAPTURE) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) timeout 5400 nextpnr-ecp5 -q $(FLOW_DEVICE) --json $(RELEASE_NETLIST) \
-	  $(addprefix --lpf ,$(FLOW_LPF)) \
-	  --pre-place flow/place_capture.py --placer $(FLOW_PLACER) --seed $* --threads 1 \
+	FLOW_CAPTURE=$(FLOW_CAPTURE) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) CLOCK_DELAYS=$(RELEASE_DIR)/seed-$*/clock_delays.json \
+	  timeout 5400 nextpnr-ecp5 -q $(FLOW_DEVICE) --json $(RELEASE_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	  --pre-place flow/place_capture.py --post-route tools/clock_delays.py \
+	  --placer $(FLOW_PLACER) --seed $* --threads 1 \
 	  --textcfg $(RELEASE_DIR)/seed-$*/$(FLOW_TOP).config --write $(RELEASE_DIR)/seed-$*/routed.json \
 	  --report $(RELEASE_DIR)/seed-$*/pnr_report.json --detailed-timing-report \
 	  -l $(RELEASE_DIR)/seed-$*/pnr.log > $(RELEASE_DIR)/seed-$*/nextpnr.out 2>&1 \
@@ -54,32 +55,138 @@ release-seed-%:
 # Hold
 # -----------------------------------------------------------------------------
 # nextpnr reports no hold result, so the slack at every register input is
-# taken from the minimum arrival of its detailed report and the hold times of
-# the Trellis timing database. The clock skew within one global clock is an
-# assumed figure (doc/release section 3.1).
+# taken from the minimum arrival of its detailed report, the routed delay to
+# the capturing clock pin and the hold times of the Trellis timing database.
+# The clock skew within one clock is an assumed figure (beadwork-rnic Release
+# Flow, section 3.2).
 RELEASE_HOLD_CELLS := $(or $(TRELLIS_TIMING),/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json)
 RELEASE_HOLD_SKEW  := 0.30
-RELEASE_HOLD_CHECK := $(RELEASE_PYTHON) tools/hold_check.py --cells $(RELEASE_HOLD_CELLS) --skew $(RELEASE_HOLD_SKEW)
+RELEASE_HOLD_CHECK := $(RELEASE_PYTHON) tools/hold_check.py --cells $(RELEASE_HOLD_CELLS)
+RELEASE_HOLD_PROBE := $(RELEASE_DIR)/hold_probe
 
-# A flop pair with a known hold violation, which the check must reject
+# Flop pairs with known hold violations, each for one rule of the check
 release-hold-probe:
-	rm -rf $(RELEASE_DIR)/hold_probe && mkdir -p $(RELEASE_DIR)/hold_probe
-	yosys -q -p "read_verilog -sv tests/cases/hold_probe.sv; synth_ecp5 -top hold_probe; \
-	  write_json $(RELEASE_DIR)/hold_probe/hold_probe.json"
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(RELEASE_DIR)/hold_probe/hold_probe.json \
-	  --lpf tests/cases/hold_probe.lpf --seed 1 --threads 1 \
-	  --report $(RELEASE_DIR)/hold_probe/pnr_report.json --detailed-timing-report \
-	  -l $(RELEASE_DIR)/hold_probe/pnr.log > /dev/null 2>&1
+	rm -rf $(RELEASE_HOLD_PROBE) && mkdir -p $(RELEASE_HOLD_PROBE)
+	for probe in hold_probe hold_probe_skew hold_probe_ram; do \
+	  yosys -q -p "read_verilog -sv tests/cases/$$probe.sv; synth_ecp5 -top $$probe; \
+	    write_json $(RELEASE_HOLD_PROBE)/$$probe.json" || exit 1; \
+	  CLOCK_DELAYS=$(RELEASE_HOLD_PROBE)/$$probe.clocks.json nextpnr-ecp5 -q $(FLOW_DEVICE) \
+	    --json $(RELEASE_HOLD_PROBE)/$$probe.json --lpf tests/cases/$$probe.lpf --seed 1 --threads 1 \
+	    --post-route tools/clock_delays.py --report $(RELEASE_HOLD_PROBE)/$$probe.report.json \
+	    --detailed-timing-report -l $(RELEASE_HOLD_PROBE)/$$probe.log || exit 1; \
+	done
 
-# Met on the committed seed and on one of the others, with the probe rejected
+# Each same-clock probe is also checked at two skews around its slack before
+# skew, 0.264 ns for the fabric clock pair and 0.116 ns for the block RAM.
+# Rejected at the upper and met at the lower, its slack as computed by the
+# check is held to the window between them.
+RELEASE_HOLD_WINDOWS := hold_probe_skew:0.25:0.30 hold_probe_ram:0.10:0.15
+
+# Met on the committed seed and on one of the others, each probe rejected by its own rule
 release-hold: release-hold-probe
-	@$(RELEASE_HOLD_CHECK) --expect-violation probe=$(RELEASE_DIR)/hold_probe/pnr_report.json; probe=$$?; \
+	@probes=0; \
+	probe() { \
+	  name=$$1; skew=$$2; shift 2; \
+	  $(RELEASE_HOLD_CHECK) --skew $$skew "$$@" \
+	    $$name=$(RELEASE_HOLD_PROBE)/$$name.report.json,$(RELEASE_HOLD_PROBE)/$$name.clocks.json || probes=1; \
+	}; \
+	probe hold_probe $(RELEASE_HOLD_SKEW) --expect-violation derived; \
+	probe hold_probe_skew $(RELEASE_HOLD_SKEW) --expect-violation same-clock; \
+	probe hold_probe_ram $(RELEASE_HOLD_SKEW) --expect-violation same-clock; \
+	for window in $(RELEASE_HOLD_WINDOWS); do \
+	  name=$${window%%:*}; lower=$$(echo $$window | cut -d: -f2); upper=$${window##*:}; \
+	  probe $$name $$lower; \
+	  probe $$name $$upper --expect-violation same-clock; \
+	done; \
 	met=""; \
 	for seed in $(RELEASE_SEEDS); do \
-	  $(RELEASE_HOLD_CHECK) seed-$$seed=$(RELEASE_DIR)/seed-$$seed/pnr_report.json && met="$$met $$seed"; \
+	  $(RELEASE_HOLD_CHECK) --skew $(RELEASE_HOLD_SKEW) \
+	    seed-$$seed=$(RELEASE_DIR)/seed-$$seed/pnr_report.json,$(RELEASE_DIR)/seed-$$seed/clock_delays.json \
+	    && met="$$met $$seed"; \
 	done; \
-	echo "hold met on seeds:$${met:- none}, probe $$([ $$probe = 0 ] && echo rejected || echo NOT rejected)"; \
-	[ $$probe = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
+	echo "hold met on seeds:$${met:- none}, probes $$([ $$probes = 0 ] && echo 'as expected' || echo 'NOT as expected')"; \
+	[ $$probes = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
+
+# -----------------------------------------------------------------------------
+# SRAM read capture
+# -----------------------------------------------------------------------------
+# Every DQ input must reach its capture flop within the pad-to-flop figures of
+# the read window (beadwork-rnic Interface Timing Budgets, section 3.3). The
+# check reads both figures from that table row, so the budget and the check
+# cannot drift apart.
+RELEASE_CAPTURE_PORTS := --port sram0_dq:36 --port sram1_dq:36
+
+# Parity is not checked on reads, so the ninth bit of each byte lane has no
+# capture flop. The check fails if one of these is captured after all.
+RELEASE_CAPTURE_UNREAD := $(foreach port,sram0_dq sram1_dq,$(foreach bit,8 17 26 35,--unread=$(port)[$(bit)]))
+RELEASE_CAPTURE_CHECK  := $(RELEASE_PYTHON) tools/capture_check.py --budgets doc/budgets.rst \
+                          $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) --clock sram_capture_clk
+RELEASE_CAPTURE_TEST  := $(RELEASE_DIR)/capture_test
+RELEASE_CAPTURE_SEED  := $(RELEASE_DIR)/seed-$(FLOW_SEED)
+RELEASE_CAPTURE_RUN   := $(RELEASE_CAPTURE_SEED)/routed.json
+
+# The check must fail on every fault planted in the committed seed's report.
+# Its pass on a clean report is the bar itself.
+release-capture-test:
+	rm -rf $(RELEASE_CAPTURE_TEST) && mkdir -p $(RELEASE_CAPTURE_TEST)
+	$(RELEASE_PYTHON) tools/plant_report.py --report $(RELEASE_CAPTURE_SEED)/pnr_report.json \
+	  --routed $(RELEASE_CAPTURE_RUN) $(RELEASE_CAPTURE_PORTS) \
+	  $(RELEASE_CAPTURE_TEST)/long.json=add-delay:longest:0.60 \
+	  $(RELEASE_CAPTURE_TEST)/short.json=set-delay:sram0_dq[0]:0.10 \
+	  $(RELEASE_CAPTURE_TEST)/missing.json=drop-input:sram0_dq[16] \
+	  $(RELEASE_CAPTURE_TEST)/unparsed.json=corrupt:sram1_dq[0] \
+	  $(RELEASE_CAPTURE_TEST)/section.json=drop-section:detailed_net_timings > $(RELEASE_CAPTURE_TEST)/plant.txt
+	grep -v '^Pad to capture flop, routed' doc/budgets.rst > $(RELEASE_CAPTURE_TEST)/no_row.rst
+	sed -E '/^Pad to capture flop, routed/s/[0-9.]+ ns( +R *)$$/0.50 ns\1/' doc/budgets.rst > $(RELEASE_CAPTURE_TEST)/tight.rst
+	@passed=0; failed=0; \
+	longest=$$(sed -n 's/.*add-delay on \([^ ]*\) by.*/\1/p' $(RELEASE_CAPTURE_TEST)/plant.txt | sed 's/[][]/\\&/g'); \
+	expect() { \
+	  label=$$1; text=$$2; shift 2; \
+	  if "$$@" > $(RELEASE_CAPTURE_TEST)/$$label.txt 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = 1 ] && grep -q "$$text" $(RELEASE_CAPTURE_TEST)/$$label.txt; then \
+	    echo "ok   $$label"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$label (see $(RELEASE_CAPTURE_TEST)/$$label.txt)"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	expect long "^long: $$longest: .* above the budget" $(RELEASE_CAPTURE_CHECK) \
+	  long=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/long.json; \
+	expect tight "above the budget's 0.50 ns" $(RELEASE_PYTHON) tools/capture_check.py \
+	  --budgets $(RELEASE_CAPTURE_TEST)/tight.rst $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) \
+	  --clock sram_capture_clk tight=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect short "sram0_dq\[0\]: .* below the budget" $(RELEASE_CAPTURE_CHECK) \
+	  short=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/short.json; \
+	expect missing "sram0_dq\[16\]: no capture flop" $(RELEASE_CAPTURE_CHECK) \
+	  missing=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/missing.json; \
+	expect unparsed "cannot parse net entry" $(RELEASE_CAPTURE_CHECK) \
+	  unparsed=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/unparsed.json; \
+	expect section "no detailed_net_timings section" $(RELEASE_CAPTURE_CHECK) \
+	  section=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_TEST)/section.json; \
+	expect port "no port sram2_dq" $(RELEASE_CAPTURE_CHECK) --port sram2_dq:36 \
+	  port=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect row "0 rows start with" $(RELEASE_PYTHON) tools/capture_check.py --budgets $(RELEASE_CAPTURE_TEST)/no_row.rst \
+	  $(RELEASE_CAPTURE_PORTS) $(RELEASE_CAPTURE_UNREAD) --clock sram_capture_clk \
+	  row=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect parity "sram1_dq\[35\]: no capture flop" $(RELEASE_PYTHON) tools/capture_check.py --budgets doc/budgets.rst \
+	  $(RELEASE_CAPTURE_PORTS) $(filter-out --unread=sram1_dq[35],$(RELEASE_CAPTURE_UNREAD)) --clock sram_capture_clk \
+	  parity=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	expect captured "sram0_dq\[0\]: listed as unread, but captured" $(RELEASE_CAPTURE_CHECK) --unread=sram0_dq[0] \
+	  captured=$(RELEASE_CAPTURE_RUN),$(RELEASE_CAPTURE_SEED)/pnr_report.json; \
+	echo "capture test: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Met on the committed seed and on one of the others, with every planted fault caught
+release-capture:
+	@if [ "$(FLOW_CAPTURE)" = absent ]; then echo "capture: not checked, FLOW_CAPTURE=absent"; exit 1; fi; \
+	$(MAKE) --no-print-directory release-capture-test; test=$$?; \
+	met=""; \
+	for seed in $(RELEASE_SEEDS); do \
+	  $(RELEASE_CAPTURE_CHECK) --table $(RELEASE_DIR)/seed-$$seed/capture.txt \
+	    seed-$$seed=$(RELEASE_DIR)/seed-$$seed/routed.json,$(RELEASE_DIR)/seed-$$seed/pnr_report.json \
+	    && met="$$met $$seed"; \
+	done; \
+	echo "DQ pad to capture flop within the read budget on seeds:$${met:- none}, self-test $$([ $$test = 0 ] && echo passed || echo FAILED)"; \
+	[ $$test = 0 ] && echo " $$met " | grep -q " $(FLOW_SEED) " && [ $$(echo $$met | wc -w) -ge 2 ]
 
 release-pnr: release-synth
 	$(MAKE) --no-print-directory -j4 $(addprefix release-seed-,$(RELEASE_SEEDS))
@@ -325,7 +432,7 @@ release:
 	for name in $(RELEASE_BARS); do bar $$name & done; \
 	$(MAKE) --no-print-directory release-synth > $(RELEASE_DIR)/bars/synth.log 2>&1; \
 	if [ $$? = 0 ]; then \
-	  { bar pnr; bar hold; bar crossings; bar pack; } & bar pins & { bar netlist; bar traffic; } & \
+	  { bar pnr; bar hold; bar capture; bar crossings; bar pack; } & bar pins & { bar netlist; bar traffic; } & \
 	else \
 	  for name in $(RELEASE_NETLIST_BARS); do skip $$name; done; \
 	fi; \
