@@ -208,14 +208,16 @@ two-flop synchronizers.
 ``response_queue`` holds up to 32 responses per lane in arrival order. An
 entry is ready unless it is a pending FLUSH, waits for an atomic result, or
 is a READ whose next packet is not the one presented by the read engine
-(sections 5.3 and 6.2). The queue sends the oldest ready entry that has no
-older unsent entry of the same QP. A sent entry leaves the queue, and its
-QP's chain is updated, in the cycle after the take, and no new choice is
-made in that cycle. ``roce_tx`` builds the
+(sections 5.3 and 6.2). Of the ready entries that have no older unsent
+entry of the same QP, the queue sends every other kind before a READ, and
+READ entries in turn, one packet each. A sent entry leaves the queue, and
+its QP's chain is updated, in the cycle after the take, and no new choice
+is made in that cycle. ``roce_tx`` builds the
 frame, asking the transport for the QP's ``remote_t``. A register stage with
-a skid entry sits between the queue and the egress builder. A staged
-response is held back while the power-fail latch is set or the lane is
-stopped, and the lane clear discards it. A READ response frame that is being
+a skid entry sits between the queue and the egress builder, and the queue
+chooses only while it is empty. A staged response is held back while the
+power-fail latch is set or the lane is stopped, and the lane clear discards
+it. A READ response frame that is being
 built when the lane clear comes is finished with zero payload words and an
 inverted ICRC, because the clear empties the read engine that feeds it.
 
@@ -302,8 +304,12 @@ response queue treats a READ entry as ready only while the presented packet
 names its slot, fills ``read_part``, ``read_bytes`` and ``psn`` of the
 response from it, and pulses ``read_packet_take`` when the egress stage
 takes the response. The entry is freed when its last part is taken, and
-until then it holds back the later responses of its QP. The payload reaches
-the egress builder realigned, first byte in bits 31:24, as
+until then it holds back the later responses of its QP. A READ is fetched
+only while its entry is the oldest of its QP (``response_head``), so a
+presented packet is never held behind an earlier response. The payload is
+streamed once the egress builder starts the frame (``read_frame_start``),
+so a packet that waits in the egress stage when the lane stops is
+discarded. It reaches the egress builder realigned, first byte in bits 31:24, as
 ``read_payload_data`` with ``read_payload_valid`` and ``read_payload_ready``,
 ``read_bytes`` rounded up to words, with unused bytes of the last word
 zero. The ports are listed below.
@@ -317,6 +323,8 @@ Port                     Dir   Meaning
 ``read_packet_part``     out   ``read_part_t``
 ``read_packet_bytes``    out   payload bytes, 1 to 1,024
 ``read_packet_take``     in    response queue has passed the packet on
+``read_frame_start``     in    egress builder starts a READ frame
+``response_head``        in    per response slot, oldest entry of its QP
 ``read_payload_data``    out   payload word for the egress builder
 ``read_payload_valid``   out   payload word present
 ``read_payload_ready``   in    egress builder takes it

@@ -11,13 +11,14 @@ each job into packets of the path MTU, 1,024 bytes, and fetches each packet
 from the SRAM channel as a run of aligned 8-byte pairs. The fetched words
 land in the channel's read return FIFO, which is the packet buffer of the
 lane. Once every word of a packet has arrived, the engine presents the
-packet to the response queue. When the response queue passes the packet to
-the egress builder, the engine streams its payload out of the return FIFO,
-shifted so that the first payload byte is in bits 31:24.
+packet to the response queue. When the egress builder starts the packet's
+frame, the engine streams its payload out of the return FIFO, shifted so
+that the first payload byte is in bits 31:24.
 
 The engine holds ``READ_JOBS`` (4) jobs. A job waits until the retired
-sequence has reached the last write dispatched before its READ, and the
-jobs that may fetch take turns, one packet each. Packets are presented,
+sequence has reached the last write dispatched before its READ and its
+response entry is the oldest of its QP, and the jobs that may fetch take
+turns, one packet each. Packets are presented,
 taken and streamed strictly in the order of their fetches, so a small queue
 of fetched packets connects the three steps. The order rules that the
 engine implements are given in the beadwork-rnic Specification, section 10,
@@ -38,6 +39,7 @@ Port                     Dir Width       Meaning
 ``read_job_valid``       in  1           job present
 ``read_job_ready``       out 1           a job slot is free, job taken when high with valid
 ``retired_seq``          in  24          retired sequence in the core clock
+``response_head``        in  32          per response slot, the entry is the oldest of its QP
 ``fetch_valid``          out 1           fetch command present
 ``fetch_ready``          in  1           fetch FIFO has room
 ``fetch_word_addr``      out 21          first word of the fetch, even
@@ -53,6 +55,7 @@ Port                     Dir Width       Meaning
 ``read_packet_part``     out read_part_t ``PART_FIRST``, ``PART_MIDDLE``, ``PART_LAST``, ``PART_ONLY``
 ``read_packet_bytes``    out 11          payload bytes, 1 to 1,024
 ``read_packet_take``     in  1           pulse, the response queue has passed the packet on
+``read_frame_start``     in  1           pulse, the egress builder starts a READ frame
 ``read_payload_data``    out 32          payload word, first byte in bits 31:24
 ``read_payload_valid``   out 1           payload word present
 ``read_payload_ready``   in  1           egress builder takes the word
@@ -84,11 +87,18 @@ four slots are in use, and the next job then waits in the lane's job queue
 3.2 Eligibility
 ---------------
 
-A job may fetch when its READ is released and no older job of the same QP
-is still in the table. The release compares the retired sequence, taken
+A job may fetch when its READ is released, its response entry is the
+oldest entry of its QP in the response queue, and no older job of the same
+QP is still in the table. The release compares the retired sequence, taken
 through one register, with ``wait_seq`` in serial order, and it is kept once
 seen. A release held this way cannot be lost when the retired sequence later
 moves more than half the sequence space past ``wait_seq``.
+
+The entry bit is taken from ``response_head`` through one register. An
+entry that is the oldest of its QP stays so until it leaves, so a fetched
+packet can be taken as soon as it is presented. A packet presented while
+an earlier response of its QP still waits would hold back the packets of
+every other READ behind it, because packets are presented in fetch order.
 
 Age is kept as a matrix. When a job enters slot ``i``, row ``i`` records
 which slots hold a job of the same QP at that moment, and column ``i`` is
@@ -96,11 +106,9 @@ cleared in every other row, because the new job is younger than all of
 them. A job is blocked while any slot named in its row is still valid.
 Since an older job leaves the table only when its last packet has been
 fetched, the packets of two READs of one QP enter the packet queue one READ
-after the other. This is needed to avoid a deadlock. The response queue
-takes a READ packet only when no earlier response of its QP is unsent, and
-packets are presented strictly in fetch order, so a packet of the later
-READ presented before the last packet of the earlier one could never be
-taken and would hold back every packet behind it.
+after the other. The entry rule of section 3.2 keeps them apart as well,
+because the later READ's entry becomes the oldest of its QP only when the
+last packet of the earlier one has been taken.
 
 3.3 Round robin
 ---------------
@@ -217,7 +225,10 @@ complete as soon as the level covers the words ahead of it.
 6.1 Source words
 ----------------
 
-The packets are streamed in the order they were taken. The source of a
+The packets are streamed in the order they were taken, each from the
+cycle after ``read_frame_start`` has counted its frame. A taken packet
+waits in front of the egress builder, in the lane's egress stage, until
+its frame starts. The source of a
 packet is the pair that holds its first byte and every word after it: the
 kept pair when the packet has one, then its fetched words popped from the
 return FIFO, then one zero word that pushes out the last output word. The
@@ -238,9 +249,9 @@ zero. Source words after the last output word, including those past the
 packet's last byte in its final pair, are popped and dropped.
 
 The payload leaves at one word per cycle while ``read_payload_ready`` is
-high. The first word of a packet is in the buffer six cycles after its take,
-or seven when the first source word is dropped, which is well within the
-header beats that the egress builder sends first.
+high. The first word of a packet is in the buffer eight cycles after its
+frame start, or nine when the first source word is dropped, which is well
+within the header beats that the egress builder sends first.
 
 7 Stop, Power Fail and Clear
 ============================
@@ -250,11 +261,13 @@ header beats that the egress builder sends first.
 
 From the first cycle in which ``power_fail_latched`` or ``lane_stop`` is
 high, the engine sends no fetch and presents no packet. A fetch being
-planned is abandoned. The packets already taken are streamed to the end,
-because their frames have started and are completed (beadwork-rnic
+planned is abandoned. The packets whose frames have started are streamed
+to the end, because those frames are completed (beadwork-rnic
 Specification, section 12.1). All their words are in the return FIFO, since
 a packet is taken only once complete. Every other packet in the queue is
-discarded in order. For each one the engine pops entries until it has seen
+discarded in order, the packets taken but waiting in front of the egress
+builder included, because a stopped egress starts no frame. A frame start
+counted in the cycle the stop is first seen still streams its packet. For each one the engine pops entries until it has seen
 the fetch's word count or a cancel word, so every fetch is counted as
 answered whether the channel finished it or cancelled it after a whole
 number of pairs. A packet with no fetch is dropped at once. A stop ends
@@ -273,8 +286,9 @@ Microarchitecture, section 2).
 ``read_idle`` is high when the fetch planner is idle, the packet queue is empty,
 and no word is in the stage or the payload buffer. Under a stop it rises
 once every fetch has been answered and discarded and the payload of every
-taken packet has been delivered, so the lane clear never cuts a frame that
-the egress builder is sending. A job waiting in the table does not hold
+started frame has been delivered, so the lane clear never cuts a frame
+that the egress builder is sending, and it waits for nothing that a
+stopped egress holds back. A job waiting in the table does not hold
 ``read_idle`` low. Outside a stop the signal is also low while a fetched
 packet waits to be taken. The lane uses ``read_idle`` only during the lane
 reset handshake.
@@ -335,8 +349,8 @@ engine also elaborates in Icarus, and in a short Icarus run kept outside the
 repository its valid, ready and idle outputs carried no unknown value after
 a reset. Under Verilator the engine asserts that every fetch is a run of
 whole pairs of 2 to 258 words, that the reservation never exceeds
-``READ_BUFFER_WORDS`` and that no cancel word is popped inside a taken
-packet.
+``READ_BUFFER_WORDS``, that no cancel word is popped inside a taken
+packet, and that a frame start counts only a packet that was taken.
 
 ``make read-test`` runs the unit testbench of the engine, which answers
 fetches from a memory image through a channel model with a 1,024-word return

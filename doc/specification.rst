@@ -521,7 +521,12 @@ caused it, except that a PSN sequence error carries the expected PSN.
 Responses of one QP leave in PSN order. Responses of different QPs may leave
 in any order, and the egress interleaves them at packet boundaries, so a
 long READ response of one QP never holds back another QP. An ACK, NAK or
-ATOMIC ACKNOWLEDGE waits only for the earlier responses of its own QP. A
+ATOMIC ACKNOWLEDGE waits only for the earlier responses of its own QP.
+Once it is ready, a response that is not a READ packet waits only for the
+frames already in the port's transmit FIFO, the frame being built and one
+response staged for the builder, which with READ packets of 1,024 bytes is
+at most five READ packets of other QPs. READ responses of different QPs
+take turns, one packet each. A
 queued ACK may be merged into a later ACK of the same QP that has not been
 sent, because an ACK acknowledges every earlier packet. An ACK is never
 merged across a FLUSH, READ or atomic response. A lane holds up to 32

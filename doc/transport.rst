@@ -126,13 +126,15 @@ Port                     Dir   Width              Meaning
 ``read_packet_part``     in    read_part_t        first, middle, last or only
 ``read_packet_bytes``    in    11                 payload bytes, 1 to 1,024
 ``read_packet_take``     out   1                  pulse, the packet's response is taken
+``response_head``        out   32                 per slot, the entry is the oldest of its QP
 ``remote_lookup``        out   1                  pulse, look up ``remote_qp`` in the transport
 ``remote_qp``            out   8                  QP index of the lookup
 ``remote``               in    remote_t           answer, two cycles after the pulse
 ``egress_response``      out   response_t         entry to the egress builder
 ``egress_remote``        out   remote_t           addressing of that entry
 ``egress_valid``         out   1                  entry present
-``egress_ready``         in    1                  entry taken, its frame starts
+``egress_ready``         in    1                  entry taken into the egress stage
+``egress_empty``         in    1                  the egress stage holds no entry
 ``power_fail_latched``   in    1                  start no further frame
 ``lane_stop``            in    1                  lane reset handshake, start no further frame
 ``lane_clear``           in    1                  pulse, empty the queue
@@ -616,8 +618,25 @@ next older entry of its QP, and it is the head of its chain once that entry
 has left. The queue sends the oldest entry that is both ready and the head
 of its chain. A pending FLUSH, an atomic waiting for its result or a READ
 whose packet is not presented therefore holds back only the later entries
-of its own QP, and the entries of every other QP pass it. Arrival order
-between slots is kept in a matrix of 496 bits, one for each pair of slots.
+of its own QP, and the entries of every other QP pass it. ``response_head``
+gives, one cycle late, which valid entries head their chains.
+
+"Oldest" follows a send order rather than plain arrival. Every entry that
+is not a READ goes before every READ entry, each group in arrival order,
+and a READ entry whose packet other than the last is taken goes behind
+every other READ entry. The order is kept in a matrix of 496 bits, one for
+each pair of slots, and updated when an entry is linked and in the cycle
+after a READ packet is taken, so the choice itself is unchanged. An ACK,
+NAK, FLUSH response or ATOMIC ACKNOWLEDGE that is ready is thus chosen at
+the next choice whatever READs are under way, and READ responses of
+different QPs take turns packet by packet. Responses that are not READs
+cannot starve a READ, because each is shorter than the request it
+answers and so takes less than the port's line rate.
+
+A choice is made only while the egress stage is empty. The response that
+waits there and the frame being built are therefore the only responses of
+the lane ahead of a response that turns ready, besides the frames already
+in the MAC's transmit FIFO.
 
 ACKs are not merged. Every entry is sent as its own frame.
 
@@ -667,9 +686,10 @@ duplicate that finds its entry filled is pushed with the value and without
 When an entry is chosen the queue reads its four words, looks up its QP's
 ``remote_t`` in the transport with the first word and presents both to the
 egress in the seventh cycle after the choice. The entry leaves when
-``egress_ready`` takes it, which is when its frame starts. The remote
-address is read when the entry is chosen, so a register write to the
-remote fields reaches every response chosen after it.
+``egress_ready`` takes it into the lane's egress stage, which the egress
+builder empties when it starts the frame. The remote address is read when
+the entry is chosen, so a register write to the remote fields reaches
+every response chosen after it.
 
 While ``power_fail_latched`` or ``lane_stop`` is high no entry is chosen,
 and an entry already presented but not taken is withdrawn. A frame that
@@ -720,8 +740,8 @@ A reference model written from the Transport Rules predicts every command
 of the transport and of the region table, every verdict and every register
 read. It applies each register access and each request in the cycle in
 which the unit takes it, and it follows the region table's verdicts. A
-model of the response queue checks every choice against the oldest entry
-that is ready and heads its QP's chain, and checks each entry and its
+model of the response queue checks every choice against the entry first
+in send order (section 7.3) that is ready and heads its QP's chain, and checks each entry and its
 remote address at the egress, a READ packet with the PSN, part and byte
 count of the presented packet. It follows the queue's own view of a
 presented packet and of a copied result, and checks that view. An entry
@@ -905,8 +925,8 @@ The gaps of these units are listed below.
 Gap                                             Reason
 =============================================== =================================================
 ACKs are not merged                             merging is allowed but not needed for the rules
-Transport, queue and lane registers are above   the arrival matrix and the QP chains of the
-their LUT estimate (section 10)                 queue, an exact oldest-first choice, and the
+Transport, queue and lane registers are above   the order matrix and the QP chains of the
+their LUT estimate (section 10)                 queue, an exact first-in-order choice, and the
                                                 READ and atomic state of every slot
 READ packets and atomic results are tested      the unit bench models the read engine and the
 against stand-ins of the read engine and the    result cache from the Microarchitecture,
@@ -914,10 +934,6 @@ sequencer                                       sections 5.3 and 6.3, and not th
 An entry that waits on a slot must be pushed    the queue cannot see a result that it has
 no later than the result for that slot          already copied (section 7.5), and the
                                                 sequencer keeps to the rule
-A presented READ packet whose entry is held     the read engine presents one packet at a time
-behind an older entry of its QP delays the      in fetch order (Microarchitecture, section
-packets of other READs                          5.3), and the hold ends when the older entry
-                                                leaves
 Remote address read when the entry is chosen,   a rewrite of a QP's remote fields while its
 not when its frame starts                       responses wait reaches only later responses
 Atomics not checked against a write in progress the Transport Rules list no such check

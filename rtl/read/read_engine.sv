@@ -13,6 +13,7 @@ module read_engine
   output logic                      read_job_ready,
 
   input  logic [SEQ_BITS-1:0]       retired_seq,
+  input  logic [RESPONSE_SLOTS-1:0] response_head,
 
   output logic                      fetch_valid,
   input  logic                      fetch_ready,
@@ -31,6 +32,7 @@ module read_engine
   output read_part_t                read_packet_part,
   output logic [10:0]               read_packet_bytes,
   input  logic                      read_packet_take,
+  input  logic                      read_frame_start,
 
   output logic [31:0]               read_payload_data,
   output logic                      read_payload_valid,
@@ -97,6 +99,7 @@ module read_engine
   logic [READ_JOBS-1:0]     job_ending;
   logic [READ_JOBS-1:0]     job_blocked;
   logic [READ_JOBS-1:0]     job_eligible;
+  logic [READ_JOBS-1:0]     job_head;
   logic [SEQ_BITS-1:0]      retired_copy;
   logic                     insert;
 
@@ -149,6 +152,14 @@ module read_engine
     end
   end
 
+  // A job is fetched only while its response entry is the oldest of its QP,
+  // so a presented packet never waits for an earlier response and holds
+  // back the packets of other QPs behind it
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < READ_JOBS; j++)
+      job_head[j] <= !job_free[j] && response_head[job_slot[j]];
+  end
+
   // Older jobs of the same QP, cleared for a slot when it is taken again
   always_ff @(posedge clk) begin
     for (int i = 0; i < READ_JOBS; i++)
@@ -164,7 +175,7 @@ module read_engine
       job_blocked[i] = |(job_behind[i] & job_valid);
   end
 
-  assign job_eligible = job_valid & job_released & ~job_blocked;
+  assign job_eligible = job_valid & job_released & job_head & ~job_blocked;
 
   // --------------------------------------------------------------------------
   // Round robin
@@ -358,6 +369,7 @@ module read_engine
   logic [1:0]  streamed;
   logic        take;
   logic        discard_start;
+  logic        discard_presented;
   logic        stream_pop;
 
   assign read_packet_valid = present_complete && !stop && !clear;
@@ -376,7 +388,7 @@ module read_engine
       present_loaded   <= 1'b0;
       present_complete <= 1'b0;
       queue_present    <= '0;
-    end else if (take || discard_start) begin
+    end else if (take || discard_presented) begin
       present_loaded   <= 1'b0;
       present_complete <= 1'b0;
       queue_present    <= queue_present + 1'b1;
@@ -405,8 +417,11 @@ module read_engine
   // --------------------------------------------------------------------------
   // A packet is streamed from the pair holding its first byte: the kept pair
   // when it has one, then its fetched words, then one zero word that pushes
-  // out the last realigned word. Under a stop every packet not taken is
-  // discarded instead, word by word until its count or its cancel word.
+  // out the last realigned word. Only a packet whose frame the egress has
+  // started is streamed. Under a stop every packet whose frame has not
+  // started is discarded instead, word by word until its count or its
+  // cancel word, the taken ones held in front of the egress included,
+  // because a stopped egress starts no frame.
   typedef enum logic [1:0] {
     STREAM_IDLE,
     STREAM_LOAD,
@@ -432,6 +447,8 @@ module read_engine
   logic                        take_final;
   logic                        source_done;
   logic                        stream_start;
+  logic [QUEUE_BITS:0]         queue_started;
+  logic                        frame_started;
 
   logic                        stage_valid;
   logic [31:0]                 stage_data;
@@ -440,9 +457,23 @@ module read_engine
   logic [READ_JOB_BITS-1:0]    stage_job;
   logic [2:0]                  buffer_count;
 
-  assign stream_start  = stream == STREAM_IDLE && !stage_valid && queue_stream != queue_present;
-  assign discard_start = stream == STREAM_IDLE && !stage_valid && queue_stream == queue_present
-                      && queue_present != queue_tail && stop;
+  // The frame start is counted a cycle late, so a packet is not discarded
+  // while its start is still on the way. A discarded packet is counted as
+  // started, so the count never falls behind the stream.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_started <= '0;
+      frame_started <= 1'b0;
+    end else begin
+      queue_started <= queue_started + (QUEUE_BITS + 1)'(frame_started || discard_start);
+      frame_started <= read_frame_start;
+    end
+  end
+
+  assign stream_start      = stream == STREAM_IDLE && !stage_valid && queue_stream != queue_started;
+  assign discard_start     = stream == STREAM_IDLE && !stage_valid && queue_stream == queue_started
+                          && !frame_started && queue_stream != queue_tail && stop;
+  assign discard_presented = discard_start && queue_stream == queue_present;
 
   assign source_space = {1'b0, buffer_count} + {3'd0, stage_valid} < 4'(BUFFER_DEPTH);
   assign kept_word    = source_kept[1] ? kept_pair[source.job][63:32] : kept_pair[source.job][31:0];
@@ -592,9 +623,9 @@ module read_engine
   // --------------------------------------------------------------------------
   // Idle
   // --------------------------------------------------------------------------
-  // The payload of a taken packet is still delivered under a stop, because
-  // its frame has started. Idle therefore also waits for the payload buffer,
-  // so the clear never cuts a frame.
+  // The payload of a started frame is still delivered under a stop. Idle
+  // therefore also waits for the payload buffer, so the clear never cuts a
+  // frame.
   assign read_idle = fetch_step == STEP_IDLE && stream == STREAM_IDLE && queue_stream == queue_tail
                   && !stage_valid && buffer_count == 3'd0;
 
@@ -608,6 +639,16 @@ module read_engine
   reservation_bound: assert property (
     @(posedge clk) disable iff (clear) reserved <= 11'(READ_BUFFER_WORDS)
   ) else $error("%m: return FIFO reserved beyond its depth");
+
+  started_taken: assert property (
+    @(posedge clk) disable iff (clear)
+      frame_started |-> queue_started != queue_present
+  ) else $error("%m: READ frame started for a packet that was not taken");
+
+  started_order: assert property (
+    @(posedge clk) disable iff (clear)
+      (QUEUE_BITS + 1)'(queue_started - queue_stream) <= (QUEUE_BITS + 1)'(queue_present - queue_stream)
+  ) else $error("%m: more READ frames started than packets taken");
 
   taken_complete: assert property (
     @(posedge clk) disable iff (clear) stream_pop |-> !read_return_cancel

@@ -502,6 +502,8 @@ module lane_core
   read_part_t                read_packet_part;
   logic [10:0]               read_packet_bytes;
   logic                      read_packet_take;
+  logic                      read_frame_start;
+  logic [RESPONSE_SLOTS-1:0] response_head;
   logic [31:0]               read_payload_data;
   logic                      read_payload_valid;
   logic                      read_payload_ready;
@@ -513,6 +515,7 @@ module lane_core
     .read_job_valid      (engine_job_valid),
     .read_job_ready      (engine_job_ready),
     .retired_seq         (retired_seq),
+    .response_head       (response_head),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
     .fetch_word_addr     (fetch_word_addr),
@@ -528,6 +531,7 @@ module lane_core
     .read_packet_part    (read_packet_part),
     .read_packet_bytes   (read_packet_bytes),
     .read_packet_take    (read_packet_take),
+    .read_frame_start    (read_frame_start),
     .read_payload_data   (read_payload_data),
     .read_payload_valid  (read_payload_valid),
     .read_payload_ready  (read_payload_ready),
@@ -630,6 +634,7 @@ module lane_core
     .read_packet_part    (read_packet_part),
     .read_packet_bytes   (read_packet_bytes),
     .read_packet_take    (read_packet_take),
+    .response_head       (response_head),
     .remote_lookup       (remote_lookup),
     .remote_qp           (remote_qp),
     .remote              (remote),
@@ -637,6 +642,7 @@ module lane_core
     .egress_remote       (queued_remote),
     .egress_valid        (queued_valid),
     .egress_ready        (queued_ready),
+    .egress_empty        (!staged_valid),
     .power_fail_latched  (power_fail_copy[POWER_FAIL_RESPONSES]),
     .lane_stop           (lane_stop_copy[STOP_RESPONSES]),
     .lane_clear          (lane_clear_copy[CLEAR_RESPONSES])
@@ -644,7 +650,9 @@ module lane_core
 
   // The stage keeps the egress take decision out of the queue's ordering
   // logic. A staged response is held back once the lane stops, and the
-  // lane clear discards it, as the queue does with its own entries.
+  // lane clear discards it, as the queue does with its own entries. The
+  // read engine streams a READ packet's payload only once its frame starts,
+  // so a staged packet that never starts is discarded under the stop.
   stream_register #(.WIDTH($bits(response_t) + $bits(remote_t))) egress_stage (
     .clk        (clk),
     .rst        (lane_rst[RESET_EGRESS]),
@@ -657,7 +665,8 @@ module lane_core
     .out_ready  (egress_ready && egress_valid)
   );
 
-  assign egress_valid = staged_valid && !power_fail_copy[POWER_FAIL_EGRESS] && !lane_stop_copy[STOP_EGRESS];
+  assign egress_valid     = staged_valid && !power_fail_copy[POWER_FAIL_EGRESS] && !lane_stop_copy[STOP_EGRESS];
+  assign read_frame_start = egress_valid && egress_ready && egress_response.kind == RESPONSE_READ;
 
   roce_tx egress (
     .clk               (clk),

@@ -36,6 +36,7 @@ module response_queue
   input  read_part_t               read_packet_part,
   input  logic [10:0]              read_packet_bytes,
   output logic                     read_packet_take,
+  output logic [RESPONSE_SLOTS-1:0] response_head,
 
   // Remote addressing from the transport
   output logic                     remote_lookup,
@@ -47,6 +48,7 @@ module response_queue
   output remote_t                  egress_remote,
   output logic                     egress_valid,
   input  logic                     egress_ready,
+  input  logic                     egress_empty,
 
   input  logic                     power_fail_latched,
   input  logic                     lane_stop,
@@ -99,7 +101,13 @@ module response_queue
   logic [SLOTS-1:0][RESPONSE_BITS-1:0] earlier;         // the next older entry of the QP
   logic [SLOTS-1:0]                    has_later;       // a younger entry of the QP is queued
 
-  // Bit SLOTS * i + j, for i < j, is set when slot i arrived before slot j
+  // Bit SLOTS * i + j, for i < j, is set when slot i goes before slot j.
+  // The order keeps every entry other than a READ ahead of every READ entry,
+  // each group in the order of arrival, and a READ entry that sends a packet
+  // other than its last goes behind the other READ entries. A long READ
+  // response thus holds back neither a single-packet response nor another
+  // READ by more than one packet. The order within a QP is kept by its
+  // chain, not by this order.
   logic [SLOTS*SLOTS-1:0]              arrived_first;
 
   function automatic logic arrived_before(int i, int j);
@@ -181,13 +189,17 @@ module response_queue
   logic                     taken;
   logic                     freeing;
   logic                     releasing;       // the entry taken last cycle leaves
+  logic                     rotating;        // the READ entry taken last cycle goes behind
   logic [RESPONSE_BITS-1:0] release_slot;
   logic [SLOTS-1:0]         freed;
 
   // Some entry is the oldest whenever one is eligible, so the choice needs
   // no wait for the age comparison. While the last entry taken is being
-  // released, the chains are not yet up to date and no choice is made.
-  assign pick_valid   = out_step == OUT_IDLE && !releasing && !stop && !lane_clear && |eligible;
+  // released, the chains are not yet up to date and no choice is made. The
+  // choice also waits until the egress stage is empty, so that a response
+  // that turns ready while a packet waits there is chosen next.
+  assign pick_valid   = out_step == OUT_IDLE && !releasing && !rotating && egress_empty
+                     && !stop && !lane_clear && |eligible;
   assign header       = header_t'(fill[143:72]);
   assign egress_valid = presented && !stop && packet_held;
   assign taken        = egress_valid && egress_ready;
@@ -269,14 +281,20 @@ module response_queue
     // The slot state and the chains are updated one cycle after the take,
     // so that the take decision does not reach every slot's chain flags.
     releasing    <= freeing;
+    rotating     <= taken && choice_read && !freeing;
     release_slot <= choice_slot;
 
     if (rst || lane_clear) begin
       out_step  <= OUT_IDLE;
       presented <= 1'b0;
       releasing <= 1'b0;
+      rotating  <= 1'b0;
     end
   end
+
+  // Oldest entry of each QP, for the read engine
+  always_ff @(posedge clk)
+    response_head <= valid & ~has_earlier;
 
   // --------------------------------------------------------------------------
   // Push
@@ -295,6 +313,7 @@ module response_queue
   logic [2:0]               staged_kind;
   logic                     staged_vlan;
   logic                     staged_pending;
+  logic                     staged_read;
   logic                     staged_wait;
   logic [RESPONSE_BITS-1:0] staged_wait_slot;
   logic                     linking;
@@ -429,6 +448,7 @@ module response_queue
       reserved         <= SLOTS'(1) << response_slot;
       staged_qp        <= response.qp;
       staged_kind      <= response.kind;
+      staged_read      <= response.kind == RESPONSE_READ;
       staged_vlan      <= response.vlan_present;
       staged_pending   <= response_pending && !(flush_done_valid && flush_done_slot == response_slot);
       staged_wait      <= response_wait;
@@ -492,8 +512,12 @@ module response_queue
       end
       for (int j = 0; j < SLOTS; j++) begin
         if (j > i && linked[j])
-          arrived_first[SLOTS*i + j] <= 1'b1;
+          arrived_first[SLOTS*i + j] <= staged_read || !is_read[i];
         else if (j > i && linked[i])
+          arrived_first[SLOTS*i + j] <= !staged_read && is_read[j];
+        else if (j > i && rotating && release_slot == RESPONSE_BITS'(j))
+          arrived_first[SLOTS*i + j] <= 1'b1;
+        else if (j > i && rotating && release_slot == RESPONSE_BITS'(i))
           arrived_first[SLOTS*i + j] <= 1'b0;
       end
     end

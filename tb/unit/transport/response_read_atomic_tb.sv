@@ -160,6 +160,7 @@ module response_read_atomic_tb;
     .read_packet_part   (packet_part),
     .read_packet_bytes  (packet_bytes),
     .read_packet_take   (packet_take),
+    .response_head      (),
     .remote_lookup      (remote_lookup),
     .remote_qp          (remote_qp),
     .remote             (remote),
@@ -167,6 +168,7 @@ module response_read_atomic_tb;
     .egress_remote      (egress_remote),
     .egress_valid       (egress_valid),
     .egress_ready       (egress_ready),
+    .egress_empty       (1'b1),
     .power_fail_latched (power_fail_latched),
     .lane_stop          (lane_stop),
     .lane_clear         (lane_clear)
