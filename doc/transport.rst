@@ -618,20 +618,21 @@ next older entry of its QP, and it is the head of its chain once that entry
 has left. The queue sends the oldest entry that is both ready and the head
 of its chain. A pending FLUSH, an atomic waiting for its result or a READ
 whose packet is not presented therefore holds back only the later entries
-of its own QP, and the entries of every other QP pass it. ``response_head``
-gives, one cycle late, which valid entries head their chains.
+of its own QP, and the entries of every other QP pass it. Arrival order
+between slots is kept in a matrix of 496 bits, one for each pair of slots.
+``response_head`` gives, one cycle late, which valid entries head their
+chains.
 
-"Oldest" follows a send order rather than plain arrival. Every entry that
-is not a READ goes before every READ entry, each group in arrival order,
-and a READ entry whose packet other than the last is taken goes behind
-every other READ entry. The order is kept in a matrix of 496 bits, one for
-each pair of slots, and updated when an entry is linked and in the cycle
-after a READ packet is taken, so the choice itself is unchanged. An ACK,
-NAK, FLUSH response or ATOMIC ACKNOWLEDGE that is ready is thus chosen at
-the next choice whatever READs are under way, and READ responses of
-different QPs take turns packet by packet. Responses that are not READs
-cannot starve a READ, because each is shorter than the request it
-answers and so takes less than the port's line rate.
+A READ entry is eligible only while no entry of another kind is both
+ready and the head of its chain, as registered in the cycle before. A READ
+entry whose packet other than the last is taken arrives again in the
+matrix in the cycle after the take. An ACK, NAK, FLUSH
+response or ATOMIC ACKNOWLEDGE that is sendable is thus chosen at the next
+choice whatever READs are under way, unless it turned sendable in the very
+cycle of the choice, and READ responses of different QPs take turns packet
+by packet. Responses that are not READs cannot starve a READ, because each
+is shorter than the request it answers and so takes less than the port's
+line rate.
 
 A choice is made only while the egress stage is empty. The response that
 waits there and the frame being built are therefore the only responses of

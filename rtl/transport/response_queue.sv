@@ -101,13 +101,9 @@ module response_queue
   logic [SLOTS-1:0][RESPONSE_BITS-1:0] earlier;         // the next older entry of the QP
   logic [SLOTS-1:0]                    has_later;       // a younger entry of the QP is queued
 
-  // Bit SLOTS * i + j, for i < j, is set when slot i goes before slot j.
-  // The order keeps every entry other than a READ ahead of every READ entry,
-  // each group in the order of arrival, and a READ entry that sends a packet
-  // other than its last goes behind the other READ entries. A long READ
-  // response thus holds back neither a single-packet response nor another
-  // READ by more than one packet. The order within a QP is kept by its
-  // chain, not by this order.
+  // Bit SLOTS * i + j, for i < j, is set when slot i arrived before slot j.
+  // A READ entry that sends a packet other than its last arrives again, so
+  // READs of different QPs take turns packet by packet.
   logic [SLOTS*SLOTS-1:0]              arrived_first;
 
   function automatic logic arrived_before(int i, int j);
@@ -144,12 +140,22 @@ module response_queue
   // --------------------------------------------------------------------------
   // Choice of the next entry
   // --------------------------------------------------------------------------
+  logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] oldest;
+  logic             others_sendable;
   logic             stop;
   logic             pick_valid;
 
-  assign eligible = valid & ~has_earlier & (ready | (is_read & read_named));
+  // Every other kind of entry goes before a READ packet, so a long READ
+  // response never holds back a single-packet response. The flag is a
+  // cycle late, which only delays a choice or lets one READ packet pass a
+  // response that turned sendable in the cycle of the choice.
+  assign sendable = valid & ~has_earlier & (ready | (is_read & read_named));
+  assign eligible = sendable & ~(is_read & {SLOTS{others_sendable}});
+
+  always_ff @(posedge clk)
+    others_sendable <= |(sendable & ~is_read);
   assign stop     = power_fail_latched || lane_stop;
 
   always_comb begin
@@ -313,13 +319,13 @@ module response_queue
   logic [2:0]               staged_kind;
   logic                     staged_vlan;
   logic                     staged_pending;
-  logic                     staged_read;
   logic                     staged_wait;
   logic [RESPONSE_BITS-1:0] staged_wait_slot;
   logic                     linking;
   logic                     slot_free;
   logic [SLOTS-1:0]         reserved;        // pushed, kept until the next push
   logic [SLOTS-1:0]         linked;
+  logic [SLOTS-1:0]         arriving;        // linked, or a READ entry sent round again
   logic [SLOTS-1:0]         same_qp_staged;
   logic [SLOTS-1:0]         tail;
   logic                     staged_done;
@@ -331,6 +337,7 @@ module response_queue
   assign take           = response_valid && response_ready;
   assign linking        = push_count == 3'd2;
   assign linked         = linking ? SLOTS'(1) << staged_slot : '0;
+  assign arriving       = linked | (rotating ? SLOTS'(1) << release_slot : '0);
   assign tail           = same_qp_staged & valid & ~has_later;
   assign tail_any       = |tail;
   assign tail_chosen    = tail[release_slot];
@@ -448,7 +455,6 @@ module response_queue
       reserved         <= SLOTS'(1) << response_slot;
       staged_qp        <= response.qp;
       staged_kind      <= response.kind;
-      staged_read      <= response.kind == RESPONSE_READ;
       staged_vlan      <= response.vlan_present;
       staged_pending   <= response_pending && !(flush_done_valid && flush_done_slot == response_slot);
       staged_wait      <= response_wait;
@@ -511,13 +517,9 @@ module response_queue
         has_later[i]   <= 1'b0;
       end
       for (int j = 0; j < SLOTS; j++) begin
-        if (j > i && linked[j])
-          arrived_first[SLOTS*i + j] <= staged_read || !is_read[i];
-        else if (j > i && linked[i])
-          arrived_first[SLOTS*i + j] <= !staged_read && is_read[j];
-        else if (j > i && rotating && release_slot == RESPONSE_BITS'(j))
+        if (j > i && arriving[j])
           arrived_first[SLOTS*i + j] <= 1'b1;
-        else if (j > i && rotating && release_slot == RESPONSE_BITS'(i))
+        else if (j > i && arriving[i])
           arrived_first[SLOTS*i + j] <= 1'b0;
       end
     end
