@@ -25,17 +25,28 @@ $(READ_TEST_BIN): $(READ_TEST_SOURCES) $(READ_TEST_BENCH)/read_engine_cases.svh
 	  --Mdir $(READ_TEST_BUILD)/sim -I$(READ_TEST_BENCH) -o Vread_engine_tb $(READ_TEST_SOURCES) \
 	  > $(READ_TEST_BUILD)/sim/build.log 2>&1 || (cat $(READ_TEST_BUILD)/sim/build.log; false)
 
-# The run passes only with exit 0 and a closing line that shows no failure.
-# A time-out, a crash or a missing closing line fails.
+# The default run takes every case but one. The frame start in the first
+# cycle of a stop runs on its own, because the engine's own assertion ends
+# the simulation there, and it is a listed miss until the engine streams
+# that frame. A run passes only with exit 0 and a closing line that shows
+# no failure. A time-out, a crash or a missing closing line fails.
+READ_TEST_RUNS := all stop_frame_start_same_cycle
+
 read-test: $(READ_TEST_BIN)
-	@log=$(READ_TEST_BUILD)/read_engine.log; \
-	timeout $(READ_TEST_TIMEOUT) $(READ_TEST_BIN) +seed=$(READ_TEST_SEED) > $$log 2>&1; \
-	status=$$?; \
-	grep -E "^(FAIL|  unfinished|buffer_room)" $$log | head -n 80; \
-	summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary%, 0 failed}" != "$$summary" ]; then \
-	  echo "PASS read_engine_tb: $$summary"; echo "1 passed, 0 failed"; \
-	else \
-	  echo "FAIL read_engine_tb: exit $$status, $${summary:-no closing line}, log $$log"; \
-	  echo "0 passed, 1 failed"; false; \
-	fi
+	@passed=0; failed=0; \
+	for run in $(READ_TEST_RUNS); do \
+	  log=$(READ_TEST_BUILD)/read_engine_$$run.log; \
+	  if [ $$run = all ]; then select=""; else select="+case=$$run"; fi; \
+	  timeout $(READ_TEST_TIMEOUT) $(READ_TEST_BIN) +seed=$(READ_TEST_SEED) $$select > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(FAIL|FAILED|  unfinished|buffer_room|read_engine:)|Assertion failed" $$log | head -n 80; \
+	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary%, 0 failed}" != "$$summary" ]; then \
+	    echo "PASS read_engine_tb $$run: $$summary"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL read_engine_tb $$run: exit $$status, $${summary:-no closing line}, log $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

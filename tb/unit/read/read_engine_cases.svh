@@ -363,3 +363,194 @@ task automatic case_random();
   settle();
   retire_follow = 1'b0;
 endtask
+
+// ----------------------------------------------------------------------------
+// Frames that start long after their take
+// ----------------------------------------------------------------------------
+// The monitor fails any payload word present before its packet's frame
+// start, so a stream that begins at the take shows here.
+task automatic case_frame_start_delay();
+  start_gap_most = 0;
+  staged_most    = 0;
+  start_stall    = 92;
+  stage_depth    = 2;
+  take_stall     = 20;
+  payload_stall  = 30;
+  for (int k = 0; k < 24; k++) begin
+    longint length  = k % 3 == 0 ? 1 + draw(16) : 1 + draw(4500);
+    longint address = draw(CHANNEL_BYTES - length);
+    send(make_job(int'(draw(5)), address, length));
+  end
+  settle();
+  check(start_gap_most >= 40, $sformatf("longest wait from a take to its frame start %0d cycles, the case tests little",
+                                        start_gap_most));
+  check(staged_most == 2, $sformatf("at most %0d packets waited for their frames, expected 2", staged_most));
+endtask
+
+// ----------------------------------------------------------------------------
+// Stop with taken packets whose frames have not started
+// ----------------------------------------------------------------------------
+// The staged packets are discarded, a packet whose frame started before the
+// stop is streamed whole, and read_idle rises.
+task automatic stop_with_staged(int plan, int waiting, bit streaming, string label);
+  int     waited   = 0;
+  int     base_job = jobs.size();
+  int     done_before;
+  longint discarded_before = frames_discarded;
+
+  channel_latency = 20;
+  stage_depth     = waiting;
+  start_enable    = streaming;
+  payload_stall   = 95;
+  for (int k = 0; k < 3; k++) send(make_job(k + 1, 64'h21_0000 * (k + 1) + 3 * k, 5000));
+  while (!(staged.size() == waiting && busy == streaming) && waited < 20000) begin
+    @(negedge clk);
+    waited++;
+  end
+  check(staged.size() == waiting && busy == streaming,
+        $sformatf("%s: %0d packets staged and streaming %0d, the case tests nothing", label, staged.size(), busy));
+  start_enable = 1'b0;
+  done_before  = 0;
+  foreach (jobs[j]) done_before += jobs[j].payload_done;
+
+  apply_stop(plan);
+  wait_not_busy();
+  check(!busy, $sformatf("%s: payload of the started frame never completed", label));
+  payload_stall = 0;
+  wait_idle(5000, label);
+  check(frames_discarded - discarded_before == waiting,
+        $sformatf("%s: %0d staged packets discarded, expected %0d", label, frames_discarded - discarded_before,
+                  waiting));
+  begin
+    int done_after = 0;
+    foreach (jobs[j]) done_after += jobs[j].payload_done;
+    check(done_after - done_before == int'(streaming),
+          $sformatf("%s: %0d frames completed under the stop, expected %0d", label, done_after - done_before,
+                    streaming));
+  end
+  idle(50);
+  check(read_return_level == 0, $sformatf("%s: %0d returned words left in the FIFO", label, read_return_level));
+  abandon_all();
+  lane_stop = 1'b1;
+  idle(20);
+  check(read_idle, $sformatf("%s: read_idle fell during the stop", label));
+  start_enable = 1'b1;
+  clear_lane();
+  stage_depth = 1;
+endtask
+
+task automatic case_stop_staged();
+  stop_with_staged(PLAN_LANE_STOP, 1, 1'b0, "lane stop, one packet staged");
+  stop_with_staged(PLAN_LANE_STOP, 2, 1'b1, "lane stop, two staged and one streaming");
+  send(make_job(2, 64'h7_0002, 2100));
+  settle();
+endtask
+
+task automatic case_power_fail_staged();
+  stop_with_staged(PLAN_POWER_FAIL, 2, 1'b0, "power fail, two packets staged");
+  stop_with_staged(PLAN_POWER_FAIL, 1, 1'b1, "power fail, one staged and one streaming");
+  send(make_job(3, 64'h7_1005, 1900));
+  settle();
+endtask
+
+// ----------------------------------------------------------------------------
+// Frame start next to the stop
+// ----------------------------------------------------------------------------
+// A frame that starts in the cycle before the stop, or in its first cycle,
+// is streamed whole, and a packet staged behind it is dropped.
+task automatic stop_at_frame_start(int plan, bit late, int waiting, string label);
+  int     waited = 0;
+  int     job;
+  int     packet;
+  longint discarded_before = frames_discarded;
+
+  channel_latency = 20;
+  stage_depth     = waiting;
+  start_enable    = 1'b0;
+  payload_stall   = 50;
+  send(make_job(4, 64'h31_0001, 4000));
+  while (staged.size() < waiting && waited < 20000) begin
+    @(negedge clk);
+    waited++;
+  end
+  check(staged.size() == waiting && !busy, $sformatf("%s: %0d packets staged, the case tests nothing", label,
+                                                     staged.size()));
+  job    = staged[0].job;
+  packet = staged[0].packet;
+  planned_start_cycle = -1;
+  stop_plan_late      = late;
+  stop_plan           = plan;
+  while (stop_plan != PLAN_NONE || stop_plan_due != PLAN_NONE) @(negedge clk);
+  check(planned_start_cycle >= 0, $sformatf("%s: frame start not given", label));
+  wait_not_busy();
+  check(jobs[job].payload_done == packet + 1,
+        $sformatf("%s: packet %0d of slot %0d not streamed whole, %0d frames of its READ completed", label, packet,
+                  jobs[job].job.slot, jobs[job].payload_done));
+  wait_idle(5000, label);
+  check(frames_discarded - discarded_before == waiting - 1,
+        $sformatf("%s: %0d staged packets discarded, expected %0d", label, frames_discarded - discarded_before,
+                  waiting - 1));
+  idle(50);
+  check(read_return_level == 0, $sformatf("%s: %0d returned words left in the FIFO", label, read_return_level));
+  abandon_all();
+  lane_stop = 1'b1;
+  idle(20);
+  start_enable   = 1'b1;
+  stop_plan_late = 1'b0;
+  clear_lane();
+  stage_depth = 1;
+endtask
+
+task automatic case_stop_frame_start();
+  stop_at_frame_start(PLAN_LANE_STOP, 1'b1, 2, "frame start in the cycle before the lane stop");
+  stop_at_frame_start(PLAN_POWER_FAIL, 1'b1, 1, "frame start in the cycle before the power fail");
+  send(make_job(5, 64'h7_2000, 1024));
+  settle();
+endtask
+
+task automatic case_stop_frame_start_same_cycle();
+  stop_at_frame_start(PLAN_LANE_STOP, 1'b0, 2, "frame start in the first cycle of the lane stop");
+  stop_at_frame_start(PLAN_POWER_FAIL, 1'b0, 1, "frame start in the first cycle of the power fail");
+  send(make_job(5, 64'h7_2000, 1024));
+  settle();
+endtask
+
+// ----------------------------------------------------------------------------
+// Fetch only at the head of the QP
+// ----------------------------------------------------------------------------
+// The monitor checks every fetch against response_head. Here a job is held
+// back by its bit while jobs of other QPs fetch, and a second READ of a QP
+// waits for the last take of the first.
+task automatic case_response_head();
+  int     held_slot = slot_counter;
+  longint fetches_before;
+  longint release_cycle;
+
+  channel_latency = 30;
+  head_held[held_slot] = 1'b1;
+  send(make_job(1, 64'h41_0000, 3000));
+  fetches_before = channel.fetches_taken;
+  send(make_job(2, 64'h42_0005, 2000));
+  send(make_job(3, 64'h43_0000, 100));
+  idle(800);
+  check(jobs.size() == 3 && jobs[0].first_fetch_cycle < 0, "job fetched while its entry was not the head of its QP");
+  check(jobs.size() == 3 && jobs[1].next_fetch == jobs[1].packets && jobs[2].next_fetch == jobs[2].packets,
+        "jobs of other QPs not fetched while a held job waited");
+  check(channel.fetches_taken - fetches_before == 3,
+        $sformatf("channel took %0d fetches while a job was held, expected 3", channel.fetches_taken - fetches_before));
+  head_held[held_slot] = 1'b0;
+  release_cycle = cycle;
+  settle();
+  check(jobs[0].first_fetch_cycle > release_cycle, "held job fetched before its bit rose");
+
+  // two READs of one QP behind a slow egress
+  take_stall = 90;
+  send(make_job(4, 64'h44_0003, 3500));
+  send(make_job(4, 64'h45_0000, 600));
+  send(make_job(5, 64'h46_0000, 600));
+  settle();
+  check(jobs[4].first_fetch_cycle > jobs[3].last_take_cycle,
+        "second READ of QP 4 fetched before the last packet of the first was taken");
+  check(jobs[3].last_fetch_cycle < jobs[3].last_take_cycle - 20, "the egress was not slow enough to tell the rules apart");
+  check(jobs[5].first_fetch_cycle < jobs[3].last_take_cycle, "READ of QP 5 held behind QP 4");
+endtask

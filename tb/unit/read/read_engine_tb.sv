@@ -10,6 +10,7 @@ module read_engine_tb;
   localparam int     PATIENCE       = 40000;
   localparam longint CASE_LIMIT     = 3_000_000;
   localparam longint CHANNEL_BYTES  = longint'(1) << BYTE_ADDR_BITS;
+  localparam int     FIRST_WORD_CYCLES = 9;      // frame start to the first payload word
 
   // --------------------------------------------------------------------------
   // Device under test and channel model
@@ -35,6 +36,8 @@ module read_engine_tb;
   read_part_t                read_packet_part;
   logic [10:0]               read_packet_bytes;
   logic                      read_packet_take   = 1'b0;
+  logic                      read_frame_start   = 1'b0;
+  logic [RESPONSE_SLOTS-1:0] response_head      = '1;
   logic [31:0]               read_payload_data;
   logic                      read_payload_valid;
   logic                      read_payload_ready = 1'b0;
@@ -54,7 +57,7 @@ module read_engine_tb;
     .read_job_valid     (read_job_valid),
     .read_job_ready     (read_job_ready),
     .retired_seq        (retired_seq),
-    .response_head      ('1),
+    .response_head      (response_head),
     .fetch_valid        (fetch_valid),
     .fetch_ready        (fetch_ready),
     .fetch_word_addr    (fetch_word_addr),
@@ -70,7 +73,7 @@ module read_engine_tb;
     .read_packet_part   (read_packet_part),
     .read_packet_bytes  (read_packet_bytes),
     .read_packet_take   (read_packet_take),
-    .read_frame_start   (read_packet_take),
+    .read_frame_start   (read_frame_start),
     .read_payload_data  (read_payload_data),
     .read_payload_valid (read_payload_valid),
     .read_payload_ready (read_payload_ready),
@@ -258,21 +261,112 @@ module read_engine_tb;
   // --------------------------------------------------------------------------
   // Egress model
   // --------------------------------------------------------------------------
-  // The egress takes one presented packet, consumes its payload and only then
-  // takes the next. It starts no frame while the lane is stopped.
-  bit     take_enable   = 1'b1;
-  int     take_stall    = 0;
-  int     payload_stall = 0;
-  bit     busy;
-  int     busy_job;
-  int     busy_packet;
-  int     busy_word;
-  int     busy_words;
+  // The egress takes a presented packet into its stage while the stage has
+  // room, and starts the frame of the oldest staged packet once the payload
+  // of the frame before it has been consumed. It takes nothing and starts no
+  // frame while the lane is stopped. A planned stop comes with a frame start
+  // or in the cycle after one, which no case thread could time exactly.
+  typedef struct {
+    int     job;
+    int     packet;
+    longint take_cycle;
+  } staged_t;
+
+  localparam int PLAN_NONE       = 0;
+  localparam int PLAN_LANE_STOP  = 1;
+  localparam int PLAN_POWER_FAIL = 2;
+
+  bit      take_enable   = 1'b1;
+  bit      start_enable  = 1'b1;
+  int      take_stall    = 0;
+  int      start_stall   = 0;
+  int      stage_depth   = 1;
+  int      payload_stall = 0;
+  int      stop_plan     = PLAN_NONE;
+  bit      stop_plan_late;
+  int      stop_plan_due = PLAN_NONE;
+  longint  planned_start_cycle = -1;
+  staged_t staged [$];
+  bit      busy;
+  int      busy_job;
+  int      busy_packet;
+  int      busy_word;
+  int      busy_words;
+  longint  busy_start_cycle;
+  bit      busy_first_seen;
+  int      first_word_latency_most;
+
+  function automatic void apply_stop(int plan);
+    if (plan == PLAN_LANE_STOP)  lane_stop          = 1'b1;
+    if (plan == PLAN_POWER_FAIL) power_fail_latched = 1'b1;
+  endfunction
 
   always @(negedge clk) begin
-    read_packet_take   = !rst && !busy && take_enable && !power_fail_latched && !lane_stop &&
+    bit stopped;
+    apply_stop(stop_plan_due);
+    stop_plan_due    = PLAN_NONE;
+    stopped          = power_fail_latched || lane_stop;
+    read_frame_start = !rst && !busy && staged.size() > 0 && start_enable && !stopped &&
+                       draw(100) >= start_stall;
+    if (!rst && stop_plan != PLAN_NONE && !busy && staged.size() > 0 && !stopped) begin
+      read_frame_start    = 1'b1;
+      planned_start_cycle = cycle + 1;
+      if (stop_plan_late) stop_plan_due = stop_plan;
+      else                apply_stop(stop_plan);
+      stop_plan = PLAN_NONE;
+    end
+    stopped            = power_fail_latched || lane_stop;
+    read_packet_take   = !rst && staged.size() < stage_depth && take_enable && !stopped &&
                          read_packet_valid && draw(100) >= take_stall;
     read_payload_ready = !rst && busy && draw(100) >= payload_stall;
+  end
+
+  // --------------------------------------------------------------------------
+  // Response heads
+  // --------------------------------------------------------------------------
+  // The entry of a job heads its QP once every earlier job of the QP has had
+  // its last packet taken. The bit rises HEAD_LAG cycles after that, as it
+  // comes through the queue's registers. Slots of no job get random bits.
+  localparam int HEAD_LAG = 3;
+
+  logic [RESPONSE_SLOTS-1:0] head_held = '0;
+  longint                    head_true_since [RESPONSE_SLOTS];
+  longint                    head_rise       [RESPONSE_SLOTS];
+
+  always @(negedge clk) begin
+    read_job_t                 order [$];
+    bit                        open  [$];
+    logic [RESPONSE_SLOTS-1:0] owned;
+    logic [RESPONSE_SLOTS-1:0] head;
+    owned = '0;
+    head  = '0;
+    order.delete();
+    open.delete();
+    foreach (jobs[j]) begin
+      order.push_back(jobs[j].job);
+      open.push_back(!jobs[j].abandoned && jobs[j].taken < jobs[j].packets);
+    end
+    foreach (job_queue[q]) begin
+      order.push_back(job_queue[q]);
+      open.push_back(1'b1);
+    end
+    // A case may queue more jobs than there are slots, and the bit then
+    // follows the oldest job of the slot
+    foreach (order[i])
+      if (open[i] && !owned[order[i].slot]) begin
+        owned[order[i].slot] = 1'b1;
+        head[order[i].slot]  = 1'b1;
+        for (int e = 0; e < i; e++)
+          if (open[e] && order[e].qp == order[i].qp) head[order[i].slot] = 1'b0;
+      end
+    for (int s = 0; s < RESPONSE_SLOTS; s++) begin
+      if (!owned[s] || !head[s]) head_true_since[s] = -1;
+      else if (head_true_since[s] < 0) head_true_since[s] = cycle;
+      if (!owned[s])
+        response_head[s] = draw(2) == 0;
+      else
+        response_head[s] = !head_held[s] && head_true_since[s] >= 0 && cycle - head_true_since[s] >= HEAD_LAG;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -287,6 +381,10 @@ module read_engine_tb;
   bit                       after_reset;
   bit                       in_reset;
   int                       most_reserved;
+  longint                   frames_started;
+  longint                   frames_discarded;
+  longint                   start_gap_most;
+  int                       staged_most;
 
   function automatic int find_presented(output bit from_fetched);
     from_fetched = 1'b0;
@@ -377,30 +475,66 @@ module read_engine_tb;
       end
 
       // payload
-      if (read_payload_valid && read_payload_ready) begin
-        check(busy, "payload word with no packet taken");
-        if (busy) begin
-          expected = payload_word(busy_job, busy_packet, busy_word);
-          check(read_payload_data == expected,
-                $sformatf("slot %0d PSN %06h word %0d of %0d: %08h, expected %08h (address %06h, length %0d)",
-                          jobs[busy_job].job.slot, jobs[busy_job].job.psn + PSN_BITS'(busy_packet), busy_word,
-                          busy_words, read_payload_data, expected, jobs[busy_job].job.byte_addr,
-                          jobs[busy_job].job.length));
-          busy_word++;
-          if (busy_word == busy_words) begin
-            busy = 1'b0;
-            jobs[busy_job].payload_done++;
-          end
+      if (read_payload_valid && !busy)
+        check(1'b0, "payload word present before its frame start");
+      if (busy && read_payload_valid && !busy_first_seen) begin
+        busy_first_seen = 1'b1;
+        if (cycle - busy_start_cycle > first_word_latency_most)
+          first_word_latency_most = int'(cycle - busy_start_cycle);
+        check(cycle - busy_start_cycle <= FIRST_WORD_CYCLES,
+              $sformatf("slot %0d PSN %06h: first payload word %0d cycles after its frame start",
+                        jobs[busy_job].job.slot, jobs[busy_job].job.psn + PSN_BITS'(busy_packet),
+                        cycle - busy_start_cycle));
+      end
+      if (read_payload_valid && read_payload_ready && busy) begin
+        expected = payload_word(busy_job, busy_packet, busy_word);
+        check(read_payload_data == expected,
+              $sformatf("slot %0d PSN %06h word %0d of %0d: %08h, expected %08h (address %06h, length %0d)",
+                        jobs[busy_job].job.slot, jobs[busy_job].job.psn + PSN_BITS'(busy_packet), busy_word,
+                        busy_words, read_payload_data, expected, jobs[busy_job].job.byte_addr,
+                        jobs[busy_job].job.length));
+        busy_word++;
+        if (busy_word == busy_words) begin
+          busy = 1'b0;
+          jobs[busy_job].payload_done++;
         end
       end
 
-      // stop and power fail
+      // frame start, which the egress gives only for a staged packet
+      if (read_frame_start) begin
+        check(staged.size() > 0 && !busy, "bench fault, frame start with no staged packet");
+        if (staged.size() > 0) begin
+          busy             = 1'b1;
+          busy_job         = staged[0].job;
+          busy_packet      = staged[0].packet;
+          busy_word        = 0;
+          busy_words       = (packet_bytes(busy_job, busy_packet) + 3) / 4;
+          busy_start_cycle = cycle;
+          busy_first_seen  = 1'b0;
+          if (cycle - staged[0].take_cycle > start_gap_most) start_gap_most = cycle - staged[0].take_cycle;
+          frames_started++;
+          void'(staged.pop_front());
+        end
+      end
+
+      // stop and power fail, which discard the staged packets
+      if (power_fail_latched || lane_stop) begin
+        frames_discarded += staged.size();
+        staged.delete();
+      end else if (staged.size() > 0 && read_idle) begin
+        check(1'b0, "read_idle high while a taken packet waits for its frame");
+      end
       if (stop_seen) begin
         if (read_idle)
           check(channel.fetches_answered == fetch_count + answered_base,
                 $sformatf("read_idle high with %0d fetches unanswered",
                           fetch_count + answered_base - channel.fetches_answered));
       end
+
+      // response heads
+      for (int s = 0; s < RESPONSE_SLOTS; s++)
+        if (!response_head[s]) head_rise[s] = -1;
+        else if (head_rise[s] < 0) head_rise[s] = cycle;
       stop_seen = power_fail_latched || lane_stop;
 
       check(channel.overflows == 0, "channel found the read return FIFO full");
@@ -421,8 +555,11 @@ module read_engine_tb;
     check(reserved + longint'(fetch_word_count) <= READ_BUFFER_WORDS,
           $sformatf("fetch of %0d words with %0d words reserved in the %0d-word buffer", fetch_word_count,
                     reserved, READ_BUFFER_WORDS));
-    for (int j = 0; j < jobs.size() && job < 0; j++)
-      if (!jobs[j].abandoned && jobs[j].next_fetch < jobs[j].packets && fetch_pair(j, jobs[j].next_fetch) == pair)
+    // Two READs can start in one pair, and the word count then tells them apart
+    for (int j = 0; j < jobs.size(); j++)
+      if (!jobs[j].abandoned && jobs[j].next_fetch < jobs[j].packets && fetch_pair(j, jobs[j].next_fetch) == pair &&
+          (job < 0 || (fetch_words(job, jobs[job].next_fetch) != int'(fetch_word_count) &&
+                       fetch_words(j, jobs[j].next_fetch) == int'(fetch_word_count))))
         job = j;
     check(job >= 0, $sformatf("fetch of %0d words at word %06h is the next pair of no READ", fetch_word_count,
                               fetch_word_addr));
@@ -436,6 +573,10 @@ module read_engine_tb;
       check(seq_reached(retired_seq, jobs[job].job.wait_seq),
             $sformatf("slot %0d fetched with retired %06h short of wait_seq %06h", jobs[job].job.slot,
                       retired_seq, jobs[job].job.wait_seq));
+      check(response_head[jobs[job].job.slot] && head_rise[jobs[job].job.slot] >= 0 &&
+            cycle - head_rise[jobs[job].job.slot] >= 2,
+            $sformatf("slot %0d of QP %0d fetched while its entry was not the head of its QP", jobs[job].job.slot,
+                      jobs[job].job.qp));
       for (int older = 0; older < job; older++)
         if (!jobs[older].abandoned && jobs[older].job.qp == jobs[job].job.qp &&
             jobs[older].next_fetch < jobs[older].packets)
@@ -487,11 +628,8 @@ module read_engine_tb;
                                         jobs[j].taken));
     jobs[j].taken++;
     jobs[j].last_take_cycle = cycle;
-    busy        = 1'b1;
-    busy_job    = j;
-    busy_packet = k;
-    busy_word   = 0;
-    busy_words  = (packet_bytes(j, k) + 3) / 4;
+    staged.push_back('{job: j, packet: k, take_cycle: cycle});
+    if (staged.size() > staged_most) staged_most = staged.size();
   endtask
 
   // --------------------------------------------------------------------------
@@ -558,6 +696,7 @@ module read_engine_tb;
     foreach (jobs[j]) jobs[j].abandoned = 1'b1;
     fetched.delete();
     unfetched.delete();
+    staged.delete();
     busy = 1'b0;
   endfunction
 
@@ -593,11 +732,19 @@ module read_engine_tb;
     retired_seq     = '1;
     take_enable     = 1'b1;
     take_stall      = 0;
+    start_enable    = 1'b1;
+    start_stall     = 0;
+    stage_depth     = 1;
+    stop_plan       = PLAN_NONE;
+    stop_plan_late  = 1'b0;
     payload_stall   = 0;
     channel_latency = 12;
     channel_stall   = 0;
     stop_seen       = 1'b0;
     most_reserved   = 0;
+    head_held       = '0;
+    foreach (head_true_since[s]) head_true_since[s] = -1;
+    foreach (head_rise[s]) head_rise[s] = -1;
     @(negedge clk);
     forget_buffer();
     rst = 1'b0;
@@ -624,7 +771,8 @@ module read_engine_tb;
     longint seed;
     string  names [$] = '{"sizes", "top_of_memory", "longest", "buffer_room", "wait_seq", "same_qp_order",
                           "interleave", "job_list_full", "payload_stalls", "power_fail", "power_fail_streaming",
-                          "lane_stop_clear", "reset", "random"};
+                          "lane_stop_clear", "reset", "random", "frame_start_delay", "stop_staged",
+                          "power_fail_staged", "stop_frame_start", "response_head"};
 
     if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
     if ($value$plusargs("case=%s", case_name)) names = '{case_name};
@@ -651,17 +799,24 @@ module read_engine_tb;
         "lane_stop_clear":      case_lane_stop_clear();
         "reset":                case_reset();
         "random":               case_random();
+        "frame_start_delay":    case_frame_start_delay();
+        "stop_staged":          case_stop_staged();
+        "power_fail_staged":    case_power_fail_staged();
+        "stop_frame_start":     case_stop_frame_start();
+        "stop_frame_start_same_cycle": case_stop_frame_start_same_cycle();
+        "response_head":        case_response_head();
         default:                check(1'b0, $sformatf("unknown case %s", case_name));
       endcase
       settle();
       check(unfinished() == 0, "jobs left unfinished");
       check(read_idle, "read_idle low with no job left");
-      if (case_failed != 0) failed_cases.push_back(case_name);
+      if (case_failed != 0) failed_cases.push_back($sformatf("%s, %0d failed checks", case_name, case_failed));
     end
 
     if (passed + failed == 0) check(1'b0, "no check ran");
     foreach (failed_cases[i]) $display("FAILED CASE %s", failed_cases[i]);
-    $display("read_engine: %0d cycles", cycle);
+    $display("read_engine: %0d cycles, %0d frames started, %0d taken packets discarded, first word at most %0d cycles after its frame start",
+             cycle, frames_started, frames_discarded, first_word_latency_most);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "read_engine_tb failed");
     $finish;
