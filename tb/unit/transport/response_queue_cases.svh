@@ -468,7 +468,8 @@
     idle = 0;
     while ((mixed_pushing || mixed_received < mixed_expected_total) && idle < 3000) begin
       @(negedge clk);
-      egress_ready <= random_below(4) != 0;
+      egress_open <= random_below(4) != 0;
+      frame_cycles = random_below(16);
       idle++;
       while (sent.size() != 0) begin
         sent_t              s;
@@ -498,7 +499,7 @@
               $sformatf("QP %0d: remote QPN %06h", s.response.qp, s.remote.qpn));
       end
     end
-    egress_ready <= 1'b1;
+    egress_open <= 1'b1;
     if (mixed_received != mixed_expected_total)
       error($sformatf("%0d of %0d responses sent", mixed_received, mixed_expected_total));
   endtask
@@ -534,7 +535,7 @@
     int         accepted;
     bit         taken;
 
-    egress_ready <= 1'b0;
+    egress_open <= 1'b0;
     push(make_response(RESPONSE_FLUSH, 12, 24'h00_0C00), 1'b1, 1'b0, 5'd0, 1'b0, flush_slot);
     push(make_response(RESPONSE_ATOMIC, 13, 24'h00_0D00), 1'b0, 1'b1, 5'd0, 1'b1, atomic_slot);
     push_plain(make_response(RESPONSE_READ, 14, 24'h00_0E00), read_slot);
@@ -550,7 +551,7 @@
     #1;
     check(push_ready, "push not ready in the cycle after the clear");
     check(fill_ready, "result not ready in the cycle after the clear");
-    egress_ready <= 1'b1;
+    egress_open <= 1'b1;
 
     // Nothing of before the clear comes back
     complete_flush(flush_slot);
@@ -592,7 +593,7 @@
     sent_t      s;
     bit         taken;
 
-    egress_ready <= 1'b0;
+    egress_open <= 1'b0;
     push_plain(make_response(RESPONSE_ACK, 17, 24'h00_1100), first_slot);
     push_plain(make_response(RESPONSE_NAK, 17, 24'h00_1101), second_slot);
     wait_cycles(30);
@@ -603,7 +604,7 @@
     else            lane_stop          <= 1'b1;
     #1;
     check(!egress_valid, {what, ": presented entry not withdrawn in the cycle of the stop"});
-    egress_ready <= 1'b1;
+    egress_open <= 1'b1;
     expect_quiet(QUIET_CYCLES, {what, ": entries while stopped"});
 
     // A new entry and a READ packet start nothing either
@@ -628,6 +629,240 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Read engine stand-ins for the send-order cases
+  // --------------------------------------------------------------------------
+  // Every packet of a READ in turn, each gap cycles after the take of the
+  // packet before
+  task automatic present_run(logic [4:0] slot, logic [23:0] psn, int count, logic [10:0] last_bytes,
+                             int gap, string what);
+    for (int k = 0; k < count; k++) begin
+      bit taken;
+      wait_cycles(gap);
+      present(slot, psn + 24'(k), part_of(k, count), k == count - 1 ? last_bytes : 11'd1024, taken, 2000);
+      check(taken, $sformatf("%s: packet %0d of slot %0d never taken", what, k, slot));
+    end
+  endtask
+
+  // Several READs, one packet each in turn, as the read engine fetches them
+  task automatic present_turns(logic [4:0] slots[$], logic [23:0] psns[$], int count, string what);
+    for (int k = 0; k < count; k++)
+      foreach (slots[n]) begin
+        bit taken;
+        present(slots[n], psns[n] + 24'(k), part_of(k, count), 11'd1024, taken, 2000);
+        check(taken, $sformatf("%s: packet %0d of slot %0d never taken", what, k, slots[n]));
+      end
+  endtask
+
+  task automatic expect_packet(int q, logic [23:0] psn, string what);
+    sent_t s;
+    expect_sent(RESPONSE_READ, q, psn, what, s);
+  endtask
+
+  // The stage is full when a response turns ready, so the next choice
+  // comes only once it empties
+  task automatic expect_next_after_stage(response_kind_t kind, int q, logic [23:0] psn, string what,
+                                         output sent_t s);
+    check(stage_full, $sformatf("%s: egress stage empty when the entry turned ready, the case tests nothing", what));
+    expect_sent(kind, q, psn, what, s);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Other responses go before the packets of a long READ
+  // --------------------------------------------------------------------------
+  // An ACK, a FLUSH response and an atomic of QP 51 each turn ready while
+  // a packet of the READ of QP 50 waits in the egress stage, and each must
+  // be the next response chosen, ahead of the READ's next packet.
+  task automatic case_queue_read_priority();
+    localparam int PACKETS = 10;
+    response_t   read_entry;
+    logic [4:0]  read_slot;
+    logic [63:0] value;
+
+    frame_cycles = 150;
+    value        = 64'h0BAD_CAFE_1234_5678;
+    read_entry   = make_response(RESPONSE_READ, 50, 24'h00_5000);
+    push_plain(read_entry, read_slot);
+    fork
+      present_run(read_slot, 24'h00_5000, PACKETS, 11'd700, 0, "long READ");
+      read_priority_order(value);
+    join
+  endtask
+
+  task automatic read_priority_order(logic [63:0] value);
+    response_t   ack, flush, atomic;
+    logic [4:0]  ack_slot, flush_slot, atomic_slot;
+    sent_t       s;
+
+    ack    = make_response(RESPONSE_ACK, 51, 24'h00_5100);
+    flush  = make_response(RESPONSE_FLUSH, 51, 24'h00_5101);
+    atomic = make_response(RESPONSE_ATOMIC, 51, 24'h00_5102);
+    expect_packet(50, 24'h00_5000, "READ packet 0");
+    push_plain(ack, ack_slot);
+    wait_cycles(4);
+    expect_next_after_stage(RESPONSE_ACK, 51, 24'h00_5100, "ACK ready during the READ", s);
+
+    expect_packet(50, 24'h00_5001, "READ packet 1");
+    push(flush, 1'b1, 1'b0, 5'd0, 1'b0, flush_slot);
+    push(atomic, 1'b0, 1'b1, 5'd0, 1'b1, atomic_slot);
+    expect_packet(50, 24'h00_5002, "READ packet 2 with the FLUSH pending");
+    complete_flush(flush_slot);
+    wait_cycles(2);
+    expect_next_after_stage(RESPONSE_FLUSH, 51, 24'h00_5101, "FLUSH response completed during the READ", s);
+
+    expect_packet(50, 24'h00_5003, "READ packet 3 with the atomic waiting");
+    expect_packet(50, 24'h00_5004, "READ packet 4 with the atomic waiting");
+    offer_fill(atomic_slot, value);
+    wait_cycles(12);
+    expect_next_after_stage(RESPONSE_ATOMIC, 51, 24'h00_5102, "atomic filled during the READ", s);
+    expect_value(s, value, "atomic filled during the READ");
+
+    for (int k = 5; k < 10; k++)
+      expect_packet(50, 24'h00_5000 + 24'(k), $sformatf("READ packet %0d", k));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // READs of different QPs take turns, one packet each
+  // --------------------------------------------------------------------------
+  // The packets leave in the order the read engine presents them, and ACKs
+  // of another QP arriving meanwhile hold none of them back for long.
+  task automatic read_turns(int first_qp, int reads, int count, int acks, string what);
+    logic [4:0]  slots[$];
+    logic [23:0] psns[$];
+
+    frame_cycles = 40;
+    for (int n = 0; n < reads; n++) begin
+      logic [4:0] slot;
+      push_plain(make_response(RESPONSE_READ, first_qp + n, 24'h10_0000 * (n + 1)), slot);
+      slots.push_back(slot);
+      psns.push_back(24'h10_0000 * (n + 1));
+    end
+    wait_cycles(6);
+    foreach (slots[n])
+      check(response_head[slots[n]], $sformatf("%s: READ of QP %0d does not head its QP", what, first_qp + n));
+    fork
+      present_turns(slots, psns, count, what);
+      push_acks(first_qp + reads, acks);
+      turns_order(first_qp, reads, count, acks, psns, what);
+    join
+  endtask
+
+  task automatic push_acks(int q, int acks);
+    for (int a = 0; a < acks; a++) begin
+      logic [4:0] slot;
+      wait_cycles(70);
+      push_plain(make_response(RESPONSE_ACK, q, 24'h00_0A00 + 24'(a)), slot);
+    end
+  endtask
+
+  // Packet k of READ n is the (k * reads + n)-th READ packet to leave
+  task automatic turns_order(int first_qp, int reads, int count, int acks, logic [23:0] psns[$], string what);
+    int    next[$];
+    int    acks_sent;
+    sent_t s;
+    bit    seen;
+
+    foreach (psns[n]) next.push_back(0);
+    acks_sent = 0;
+    for (int p = 0; p < reads * count; ) begin
+      next_sent(s, seen, 2000);
+      if (!seen) begin
+        error($sformatf("%s: READ packet %0d of %0d never left", what, p, reads * count));
+        break;
+      end
+      if (s.response.kind == RESPONSE_ACK) begin
+        check(s.response.qp == 8'(first_qp + reads) && s.response.psn == 24'h00_0A00 + 24'(acks_sent),
+              $sformatf("%s: ACK QP %0d PSN %06h out of order", what, s.response.qp, s.response.psn));
+        acks_sent++;
+      end else begin
+        int n = p % reads;
+        check(s.response.kind == RESPONSE_READ && s.response.qp == 8'(first_qp + n)
+              && s.response.psn == psns[n] + 24'(next[n]),
+              $sformatf("%s: READ packet %0d is QP %0d PSN %06h, expected QP %0d PSN %06h", what, p,
+                        s.response.qp, s.response.psn, first_qp + n, psns[n] + 24'(next[n])));
+        next[n]++;
+        p++;
+      end
+    end
+    while (acks_sent < acks) begin
+      expect_sent(RESPONSE_ACK, first_qp + reads, 24'h00_0A00 + 24'(acks_sent), {what, ": ACK"}, s);
+      acks_sent++;
+    end
+  endtask
+
+  task automatic case_queue_read_turns();
+    read_turns(52, 2, 5, 3, "two READs");
+    read_turns(54, 3, 4, 4, "three READs");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A later response of the READ's own QP waits for its last packet
+  // --------------------------------------------------------------------------
+  task automatic case_queue_read_same_qp();
+    localparam int PACKETS = 4;
+    response_t   read_entry;
+    logic [4:0]  read_slot, ack_slot, atomic_slot, flush_slot, other_slot;
+    logic [63:0] value;
+    sent_t       s;
+
+    frame_cycles = 20;
+    value        = 64'h0102_0304_0A0B_0C0D;
+    read_entry   = make_response(RESPONSE_READ, 58, 24'h00_5800);
+    push_plain(read_entry, read_slot);
+    push_plain(make_response(RESPONSE_ACK, 58, 24'h00_5804), ack_slot);
+    push(make_response(RESPONSE_ATOMIC, 58, 24'h00_5805), 1'b0, 1'b1, 5'd0, 1'b1, atomic_slot);
+    push_plain(make_response(RESPONSE_FLUSH, 58, 24'h00_5806), flush_slot);
+    offer_fill(atomic_slot, value);
+    push_plain(make_response(RESPONSE_ACK, 59, 24'h00_5900), other_slot);
+    expect_sent(RESPONSE_ACK, 59, 24'h00_5900, "ACK of another QP", s);
+    wait_cycles(8);
+    check(response_head[read_slot], "READ entry does not head its QP");
+    check(!response_head[ack_slot] && !response_head[atomic_slot] && !response_head[flush_slot],
+          $sformatf("entries behind the READ head their QP: %b %b %b", response_head[ack_slot],
+                    response_head[atomic_slot], response_head[flush_slot]));
+    expect_quiet(QUIET_CYCLES, "ready entries behind a READ with no packet presented");
+
+    fork
+      present_run(read_slot, 24'h00_5800, PACKETS, 11'd33, 60, "READ of QP 58");
+      for (int k = 0; k < PACKETS; k++)
+        expect_packet(58, 24'h00_5800 + 24'(k), $sformatf("READ packet %0d ahead of its QP's other entries", k));
+    join
+    wait_cycles(4);
+    check(!response_head[read_slot] && response_head[ack_slot],
+          $sformatf("head bits %b %b of the READ and the ACK after its last packet", response_head[read_slot],
+                    response_head[ack_slot]));
+    expect_sent(RESPONSE_ACK, 58, 24'h00_5804, "ACK after the READ's last packet", s);
+    expect_sent(RESPONSE_ATOMIC, 58, 24'h00_5805, "atomic after the ACK", s);
+    expect_value(s, value, "atomic after the ACK");
+    expect_sent(RESPONSE_FLUSH, 58, 24'h00_5806, "FLUSH response after the atomic", s);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // No choice while the egress stage holds an entry
+  // --------------------------------------------------------------------------
+  // The monitor fails any entry presented while the stage is full.
+  task automatic case_queue_egress_stage();
+    logic [4:0] slot;
+    sent_t      s;
+
+    builder_hold = 1'b1;
+    push_plain(make_response(RESPONSE_ACK, 60, 24'h00_6000), slot);
+    expect_sent(RESPONSE_ACK, 60, 24'h00_6000, "first ACK into the stage", s);
+    push_plain(make_response(RESPONSE_ACK, 61, 24'h00_6100), slot);
+    push_plain(make_response(RESPONSE_NAK, 62, 24'h00_6200), slot);
+    expect_quiet(200, "entries while the egress stage is full");
+    check(stage_full && !egress_valid, "an entry was presented while the egress stage was full");
+
+    // A stopped egress keeps its entry, and the queue still waits
+    lane_stop <= 1'b1;
+    builder_hold = 1'b0;
+    expect_quiet(60, "entries while the lane is stopped");
+    check(stage_full, "stopped egress started a frame");
+    lane_stop <= 1'b0;
+    expect_sent(RESPONSE_ACK, 61, 24'h00_6100, "second ACK once the stage empties", s);
+    expect_sent(RESPONSE_NAK, 62, 24'h00_6200, "NAK once the stage empties", s);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runner
   // --------------------------------------------------------------------------
   task automatic run_queue_cases();
@@ -640,4 +875,8 @@
     if (wanted("queue_mixed_order"))     begin start_case("queue_mixed_order");     case_queue_mixed_order();     finish_case(); end
     if (wanted("queue_lane_clear"))      begin start_case("queue_lane_clear");      case_queue_lane_clear();      finish_case(); end
     if (wanted("queue_stop"))            begin start_case("queue_stop");            case_queue_stop();            finish_case(); end
+    if (wanted("queue_read_priority"))   begin start_case("queue_read_priority");   case_queue_read_priority();   finish_case(); end
+    if (wanted("queue_read_turns"))      begin start_case("queue_read_turns");      case_queue_read_turns();      finish_case(); end
+    if (wanted("queue_read_same_qp"))    begin start_case("queue_read_same_qp");    case_queue_read_same_qp();    finish_case(); end
+    if (wanted("queue_egress_stage"))    begin start_case("queue_egress_stage");    case_queue_egress_stage();    finish_case(); end
   endtask

@@ -131,10 +131,13 @@ module response_read_atomic_tb;
   read_part_t  packet_part  = PART_ONLY;
   logic [10:0] packet_bytes = '0;
   logic        packet_take;
+  logic [RESPONSE_SLOTS-1:0] response_head;
   response_t   egress_response;
   remote_t     egress_remote;
   logic        egress_valid;
-  logic        egress_ready       = 1'b1;
+  logic        egress_ready;
+  logic        egress_open        = 1'b1;
+  logic        egress_empty;
   logic        power_fail_latched = 1'b0;
   logic        lane_stop          = 1'b0;
 
@@ -160,7 +163,7 @@ module response_read_atomic_tb;
     .read_packet_part   (packet_part),
     .read_packet_bytes  (packet_bytes),
     .read_packet_take   (packet_take),
-    .response_head      (),
+    .response_head      (response_head),
     .remote_lookup      (remote_lookup),
     .remote_qp          (remote_qp),
     .remote             (remote),
@@ -168,11 +171,36 @@ module response_read_atomic_tb;
     .egress_remote      (egress_remote),
     .egress_valid       (egress_valid),
     .egress_ready       (egress_ready),
-    .egress_empty       (1'b1),
+    .egress_empty       (egress_empty),
     .power_fail_latched (power_fail_latched),
     .lane_stop          (lane_stop),
     .lane_clear         (lane_clear)
   );
+
+  // --------------------------------------------------------------------------
+  // Egress stage stand-in
+  // --------------------------------------------------------------------------
+  // A take fills the stage, and the egress builder empties it when it starts
+  // the frame, frame_cycles after the take unless held. A stopped egress
+  // starts no frame, and the lane clear empties the stage.
+  logic      stage_full   = 1'b0;
+  longint    stage_due;
+  int        frame_cycles = 0;
+  bit        builder_hold = 1'b0;
+
+  assign egress_ready = egress_open && !stage_full;
+  assign egress_empty = !stage_full;
+
+  always @(posedge clk) begin
+    if (rst || lane_clear) begin
+      stage_full <= 1'b0;
+    end else if (egress_valid && egress_ready) begin
+      stage_full <= 1'b1;
+      stage_due   = cycle + 1 + frame_cycles;
+    end else if (stage_full && !builder_hold && !power_fail_latched && !lane_stop && cycle >= stage_due) begin
+      stage_full <= 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Case bookkeeping
@@ -582,6 +610,8 @@ module response_read_atomic_tb;
                         egress_valid, egress_ready, egress_response.kind));
       if ((power_fail_latched || lane_stop) && egress_valid)
         error("egress_valid high while the lane is stopped");
+      if (egress_valid && stage_full)
+        error("entry presented while the egress stage holds an entry");
       if (packet_take && !packet_valid)
         error("read_packet_take with no packet presented");
     end
@@ -704,7 +734,9 @@ module response_read_atomic_tb;
     flush_done_valid   <= 1'b0;
     fill_valid         <= 1'b0;
     packet_valid       <= 1'b0;
-    egress_ready       <= 1'b1;
+    egress_open        <= 1'b1;
+    frame_cycles        = 0;
+    builder_hold        = 1'b0;
     power_fail_latched <= 1'b0;
     lane_stop          <= 1'b0;
     repeat (3) @(negedge clk);

@@ -1282,6 +1282,9 @@
     flush_wait           = 0;
     fill_delay           = 300;
     packet_stall_percent = 60;
+    stage_hold_limit     = 30;
+    gated_choices        = 0;
+    order_checks         = 0;
     expected             = 0;
     for (int round = 0; round < 3000; round++) begin
       int    pick;
@@ -1323,6 +1326,8 @@
     check(sent.size() == expected, $sformatf("%0d responses, expected %0d", sent.size(), expected));
     $display("  queue: %0d responses, %0d READ entries, %0d atomics", sent.size(),
              entries_sent(RESPONSE_READ), atomics.size());
+    $display("  queue: %0d cycles with an eligible entry held by a full egress stage, %0d order pairs checked",
+             gated_choices, order_checks);
   endtask
 
   function automatic int entries_sent(response_kind_t kind);

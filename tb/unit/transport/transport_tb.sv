@@ -180,7 +180,9 @@ module transport_tb;
   response_t    egress_response;
   remote_t      egress_remote;
   logic         egress_valid;
-  logic         egress_ready = 1'b1;
+  logic         egress_ready;
+  logic         egress_open  = 1'b1;
+  logic         egress_empty;
   logic         power_fail_latched = 1'b0;
   logic         lane_stop          = 1'b0;
 
@@ -203,6 +205,7 @@ module transport_tb;
   read_part_t   packet_part  = PART_ONLY;
   logic [10:0]  packet_bytes = '0;
   logic         packet_take;
+  logic [RESPONSE_SLOTS-1:0] response_head;
 
   response_queue responses (
     .clk                (clk),
@@ -226,7 +229,7 @@ module transport_tb;
     .read_packet_part   (packet_part),
     .read_packet_bytes  (packet_bytes),
     .read_packet_take   (packet_take),
-    .response_head      (),
+    .response_head      (response_head),
     .remote_lookup      (remote_lookup),
     .remote_qp          (remote_qp),
     .remote             (remote),
@@ -234,11 +237,35 @@ module transport_tb;
     .egress_remote      (egress_remote),
     .egress_valid       (egress_valid),
     .egress_ready       (egress_ready),
-    .egress_empty       (1'b1),
+    .egress_empty       (egress_empty),
     .power_fail_latched (power_fail_latched),
     .lane_stop          (lane_stop),
     .lane_clear         (lane_clear)
   );
+
+  // --------------------------------------------------------------------------
+  // Egress stage stand-in
+  // --------------------------------------------------------------------------
+  // A take fills the stage, and the egress builder empties it when it starts
+  // the frame, up to stage_hold_limit cycles later. A stopped egress starts
+  // no frame, and the lane clear empties the stage.
+  logic   stage_full = 1'b0;
+  longint stage_due;
+  int     stage_hold_limit = 3;
+
+  assign egress_ready = egress_open && !stage_full;
+  assign egress_empty = !stage_full;
+
+  always @(posedge clk) begin
+    if (rst || lane_clear) begin
+      stage_full <= 1'b0;
+    end else if (egress_valid && egress_ready) begin
+      stage_full <= 1'b1;
+      stage_due   = cycle + 1 + random_below(stage_hold_limit + 1);
+    end else if (stage_full && !power_fail_latched && !lane_stop && cycle >= stage_due) begin
+      stage_full <= 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bench state
@@ -672,7 +699,8 @@ module transport_tb;
     while (quiet < idle) begin
       @(posedge clk);
       if (request_valid || transport_command_valid || region_out_valid || push_valid
-          || egress_valid || transport_expected.size() > 0 || region_expected.size() > 0
+          || egress_valid || (stage_full && !power_fail_latched && !lane_stop)
+          || transport_expected.size() > 0 || region_expected.size() > 0
           || fill_valid || fills.size() > 0 || packet_valid || read_jobs.size() > 0)
         quiet = 0;
       else
@@ -718,9 +746,9 @@ module transport_tb;
 
   always @(negedge clk) begin
     if (egress_hold)
-      egress_ready <= 1'b0;
+      egress_open <= 1'b0;
     else
-      egress_ready <= random_below(100) >= egress_stall_percent;
+      egress_open <= random_below(100) >= egress_stall_percent;
     region_out_ready <= random_below(100) >= region_stall_percent;
   end
 
@@ -904,7 +932,8 @@ module transport_tb;
   // Read engine stand-in
   // --------------------------------------------------------------------------
   // Jobs of different QPs take turns one packet at a time, and a job waits
-  // for the older jobs of its own QP.
+  // for the older jobs of its own QP and until response_head names its
+  // entry, as the read engine fetches only then.
   typedef struct {
     int          slot;
     logic [7:0]  qp;
@@ -951,6 +980,7 @@ module transport_tb;
           blocked = 1'b0;
           for (int m = 0; m < index; m++)
             if (read_jobs[m].qp == read_jobs[index].qp) blocked = 1'b1;
+          if (!response_head[read_jobs[index].slot]) blocked = 1'b1;
           if (!blocked) read_job_index = index;
         end
         if (read_job_index >= 0) begin
@@ -977,7 +1007,10 @@ module transport_tb;
   // An entry waiting for a result becomes ready some cycles after the
   // result is taken, and a READ entry is eligible in the cycle after its
   // packet is presented. The model follows the queue's own view for both
-  // and checks that view against the stand-ins.
+  // and checks that view against the stand-ins. The chain of a QP follows
+  // arrival, and the choice follows the send order: every entry that is not
+  // a READ before every READ entry, and a READ entry behind the other READs
+  // once a packet other than its last is taken.
   typedef struct {
     bit        valid;
     bit        ready;
@@ -987,13 +1020,19 @@ module transport_tb;
     bit        filled;
     longint    filled_at;
     response_t response;
-    longint    order;
+    longint    order;          // arrival
+    longint    rank;           // place in the send order within its group
+    longint    linked_at;      // first cycle in which it can be chosen
+    longint    moved_at;       // cycle of its last move in the send order
   } slot_model_t;
 
-  localparam int FILL_LIMIT = 120;       // cycles from a result to its entries being ready
+  localparam int FILL_LIMIT  = 120;      // cycles from a result to its entries being ready
+  localparam int LINK_CYCLES = 3;        // from a push to the first cycle it can be chosen
+  localparam int HEAD_WINDOW = 4;        // cycles of model history that response_head may show
 
   slot_model_t slot_model[RESPONSE_SLOTS];
   longint      push_order;
+  longint      read_rank_next;
   int          picked_slot = -1;
   remote_t     remote_at_lookup;
   remote_t     remote_before_lookup;
@@ -1003,6 +1042,9 @@ module transport_tb;
   response_t   sent[$];
   logic [4:0]  packet_slot_before;
   bit          packet_valid_before;
+  logic [RESPONSE_SLOTS-1:0] head_history[HEAD_WINDOW];
+  longint      gated_choices;
+  longint      order_checks;
 
   function automatic bit sendable(int i);
     if (slot_model[i].ready) return 1'b1;
@@ -1011,8 +1053,8 @@ module transport_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit eligible(int i);
-    if (!slot_model[i].valid || !sendable(i)) return 1'b0;
+  function automatic bit heads_chain(int i);
+    if (!slot_model[i].valid) return 1'b0;
     foreach (slot_model[j])
       if (slot_model[j].valid && slot_model[j].response.qp == slot_model[i].response.qp
           && slot_model[j].order < slot_model[i].order)
@@ -1020,7 +1062,56 @@ module transport_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit eligible(int i);
+    return heads_chain(i) && sendable(i) && cycle >= slot_model[i].linked_at;
+  endfunction
+
+  function automatic bit goes_before(int i, int j);
+    if (slot_model[i].is_read != slot_model[j].is_read) return !slot_model[i].is_read;
+    return slot_model[i].rank < slot_model[j].rank;
+  endfunction
+
+  function automatic logic [RESPONSE_SLOTS-1:0] eligible_slots();
+    logic [RESPONSE_SLOTS-1:0] found;
+    foreach (slot_model[i]) found[i] = eligible(i);
+    return found;
+  endfunction
+
+  // The bit of a slot may show the model's head flag of any of the last
+  // HEAD_WINDOW cycles, which covers the link two cycles after a push or the
+  // release a cycle after a take, and then the one register. Any other
+  // value is an error.
+  task automatic check_heads();
+    foreach (slot_model[i]) begin
+      bit allowed;
+      allowed = 1'b0;
+      for (int k = 0; k < HEAD_WINDOW; k++)
+        if (response_head[i] === head_history[k][i]) allowed = 1'b1;
+      if (!allowed)
+        error($sformatf("response_head[%0d] is %b, the model had %b %b %b %b in the last four cycles", i,
+                        response_head[i], head_history[0][i], head_history[1][i], head_history[2][i],
+                        head_history[3][i]));
+    end
+  endtask
+
+  // The order matrix, checked for every pair of linked entries that has not
+  // moved in the last two cycles, because the queue updates it a cycle late
+  task automatic check_order();
+    for (int i = 0; i < RESPONSE_SLOTS; i++)
+      for (int j = i + 1; j < RESPONSE_SLOTS; j++)
+        if (slot_model[i].valid && slot_model[j].valid && cycle >= slot_model[i].linked_at
+            && cycle >= slot_model[j].linked_at && cycle >= slot_model[i].moved_at + 2
+            && cycle >= slot_model[j].moved_at + 2) begin
+          order_checks++;
+          if (responses.arrived_first[RESPONSE_SLOTS * i + j] !== goes_before(i, j))
+            error($sformatf("order of slots %0d and %0d is %b, the send order puts %0d first", i, j,
+                            responses.arrived_first[RESPONSE_SLOTS * i + j], goes_before(i, j) ? i : j));
+        end
+  endtask
+
   always @(posedge clk) begin
+    if (!rst) check_heads();
+
     if (rst || lane_clear) begin
       foreach (slot_model[i]) slot_model[i].valid = 1'b0;
       picked_slot = -1;
@@ -1051,12 +1142,14 @@ module transport_tb;
           end
         best = -1;
         foreach (slot_model[i])
-          if (eligible(i) && (best < 0 || slot_model[i].order < slot_model[best].order))
+          if (eligible(i) && (best < 0 || goes_before(i, best)))
             best = i;
         if (best < 0)
           error($sformatf("response slot %0d chosen with no entry eligible", chosen));
         else if (chosen != best)
-          error($sformatf("response slot %0d chosen, the oldest eligible is %0d", chosen, best));
+          error($sformatf("response slot %0d chosen, the first eligible in send order is %0d", chosen, best));
+        if (!egress_empty)
+          error($sformatf("response slot %0d chosen while the egress stage holds an entry", chosen));
         if (power_fail_latched)
           error("response chosen while the power-fail latch is set");
         picked_slot = chosen;
@@ -1070,6 +1163,10 @@ module transport_tb;
       end
 
       // Egress
+      if (egress_valid && !egress_empty)
+        error("response presented while the egress stage holds an entry");
+      if (!egress_empty && !power_fail_latched && !lane_stop && |eligible_slots())
+        gated_choices++;
       if (egress_valid && egress_ready) begin
         if (power_fail_latched)
           error("response presented while the power-fail latch is set");
@@ -1095,7 +1192,13 @@ module transport_tb;
                             egress_response, expected));
           if (egress_remote !== remote_at_lookup && !(!remote_settled && egress_remote === remote_before_lookup))
             error($sformatf("egress remote of QP %0d differs", egress_response.qp));
-          if (last) slot_model[picked_slot].valid = 1'b0;
+          if (last) begin
+            slot_model[picked_slot].valid = 1'b0;
+          end else begin
+            slot_model[picked_slot].rank     = read_rank_next;
+            read_rank_next++;
+            slot_model[picked_slot].moved_at = cycle;
+          end
           sent.push_back(egress_response);
         end
         picked_slot = -1;
@@ -1121,7 +1224,12 @@ module transport_tb;
         slot_model[response_slot].wait_slot = push_wait_slot;
         slot_model[response_slot].filled    = 1'b0;
         slot_model[response_slot].response  = push_response;
-        slot_model[response_slot].order     = push_order++;
+        slot_model[response_slot].order     = push_order;
+        slot_model[response_slot].rank      = push_response.kind == RESPONSE_READ ? read_rank_next : push_order;
+        if (push_response.kind == RESPONSE_READ) read_rank_next++;
+        slot_model[response_slot].linked_at = cycle + LINK_CYCLES;
+        slot_model[response_slot].moved_at  = cycle;
+        push_order++;
       end
 
       // Result, copied into every entry that waits on its slot
@@ -1138,7 +1246,13 @@ module transport_tb;
           end
         if (!found) error($sformatf("atomic result for slot %0d with no entry waiting", fill_slot));
       end
+
+      check_order();
     end
+
+    // Heads of the chains after this cycle's changes
+    for (int k = HEAD_WINDOW - 1; k > 0; k--) head_history[k] = head_history[k - 1];
+    foreach (slot_model[i]) head_history[0][i] = !rst && heads_chain(i);
 
     // Remote changes for the settle rule
     if (!rst && qp_register_valid && qp_register_ready && qp_register_request.write
@@ -1177,6 +1291,7 @@ module transport_tb;
     lane_stop            <= 1'b0;
     region_stall_percent  = 0;
     egress_stall_percent  = 0;
+    stage_hold_limit      = 3;
     egress_hold           = 1'b0;
     flush_wait            = 0;
     manual_flush          = 1'b0;
