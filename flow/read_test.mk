@@ -39,7 +39,7 @@ read-test: $(READ_TEST_BIN)
 	  if [ $$run = all ]; then select=""; else select="+case=$$run"; fi; \
 	  timeout $(READ_TEST_TIMEOUT) $(READ_TEST_BIN) +seed=$(READ_TEST_SEED) $$select > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E "^(FAIL|FAILED|  unfinished|buffer_room|read_engine:)|Assertion failed" $$log | head -n 80; \
+	  grep -E "^(FAIL|FAILED|  unfinished|buffer_room|frame_start_delay|read_engine:)|Assertion failed" $$log | head -n 80; \
 	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary%, 0 failed}" != "$$summary" ]; then \
 	    echo "PASS read_engine_tb $$run: $$summary"; passed=$$((passed + 1)); \

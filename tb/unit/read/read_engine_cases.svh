@@ -382,6 +382,7 @@ task automatic case_frame_start_delay();
     send(make_job(int'(draw(5)), address, length));
   end
   settle();
+  $display("frame_start_delay: frames started up to %0d cycles after their take", start_gap_most);
   check(start_gap_most >= 40, $sformatf("longest wait from a take to its frame start %0d cycles, the case tests little",
                                         start_gap_most));
   check(staged_most == 2, $sformatf("at most %0d packets waited for their frames, expected 2", staged_most));
