@@ -354,12 +354,80 @@ packet, and that a frame start counts only a packet that was taken.
 
 ``make read-test`` runs the unit testbench of the engine, which answers
 fetches from a memory image through a channel model with a 1,024-word return
-FIFO. Its cases are the sizes and offsets, the top of the memory, the
-longest READ, the buffer room, the wait on the retired sequence, the QP
-order, the interleaving of two QPs, a full job list, payload stalls, a
-power fail during fetches and during a stream, a lane stop with clear, a
-reset and a random mix. On the final RTL it reported 13,679,264 passed and
-0 failed with seed 1.
+FIFO. A model of the egress takes a presented packet into a stage of one or
+two entries and pulses ``read_frame_start`` for the oldest staged packet once
+the payload of the frame before it has been consumed, so a frame starts at
+least one cycle after its take. The model takes nothing and starts no frame
+while the lane is stopped. A model of the response queue drives
+``response_head``. The bit of a job's slot rises three cycles after every
+earlier job of its QP has had its last packet taken, and the bits of the
+other slots are random.
+
+The monitor checks every fetch, packet and payload word against the memory
+image and the rules of sections 3 to 7. Its checks of the frame start and
+of ``response_head`` are listed below.
+
+=============================== ==============================================================
+Signal or event                 Rule checked
+=============================== ==============================================================
+``read_payload_valid``          high only after the frame start of the packet being streamed
+first payload word              at most 9 cycles after its frame start (section 6.2)
+fetch of a job                  at least 2 cycles after the bit of its slot rose
+``read_idle`` outside a stop    low while a taken packet waits for its frame start
+packets staged at a stop        discarded, with none of their words present
+=============================== ==============================================================
+
+The cases are the sizes and offsets, the top of the memory, the longest
+READ, the buffer room, the wait on the retired sequence, the QP order, the
+interleaving of two QPs, a full job list, payload stalls, a power fail during
+fetches and during a stream, a lane stop with clear, a reset, a random mix
+and the cases of the frame start and ``response_head`` listed below.
+
+=============================== ==============================================================
+Case                            Rule
+=============================== ==============================================================
+frame_start_delay               24 READs whose frames start up to 865 cycles after the take
+                                with seed 1, two packets staged at once
+stop_staged                     lane stop with one packet staged, then with two staged behind
+                                a streaming frame, which is completed
+power_fail_staged               power fail with two packets staged, then with one staged
+                                behind a streaming frame, which is completed
+stop_frame_start                frame start in the cycle before a lane stop with a second
+                                packet staged, and before a power fail with none
+stop_frame_start_same_cycle     frame start in the first cycle of a lane stop with a second
+                                packet staged, and of a power fail with none
+response_head                   a job held by its bit for 800 cycles while jobs of two other
+                                QPs fetch, and a second READ of a QP behind a slow egress
+                                fetched only after the last take of the first
+=============================== ==============================================================
+
+The default run takes every case except ``stop_frame_start_same_cycle``,
+which runs on its own because the engine's assertion ends the simulation
+there. The results of ``make read-test`` with seed 1, run on commit
+4d34aec, are listed below. The default run was also repeated by hand
+with seeds 2 and 3 on the same testbench.
+
+=============================== ==============================================================
+Run                             Result
+=============================== ==============================================================
+default, seed 1                 10,197,990 passed, 0 failed in 2,580,251 cycles, with 9,357
+                                frames started, 7 staged packets discarded and the first word
+                                at most 8 cycles after its frame start
+default, seeds 2 and 3          10,497,600 and 10,352,784 passed, 0 failed
+stop_frame_start_same_cycle     failed, no closing line
+=============================== ==============================================================
+
+``stop_frame_start_same_cycle`` is a listed miss. A frame that starts in
+the first cycle of a stop is not streamed. With a second packet staged,
+the engine discards the started packet and streams the next one into its
+frame, so the first word came 265 cycles after the frame start and none
+of the words checked matched the started packet. With no packet behind
+it, the engine's assertion that a frame start counts only a taken packet
+fails and ends the run. In the lane the egress takes its stop from a
+register loaded in the same cycle as the engine's, so it starts no frame
+in that cycle and the case does not arise there. The case stays in
+``make read-test``, which fails until the engine streams such a frame or
+section 7.1 rules the frame start out in that cycle.
 
 A bring-up bench that is not kept in the repository checked every packet's
 slot, PSN, part, size and payload against a memory image, every fetch
@@ -377,3 +445,20 @@ completeness test. The bring-up bench failed on each, with 350, 299 and 540
 or more failed checks, and the last also tripped the engine's assertion on a
 cancel word inside a taken packet. The unit testbench failed on each as well,
 with 283, 114 and 22 failed checks.
+
+Three further faults were planted in copies of the engine kept outside the
+repository, and the default run of the unit testbench with seed 1 failed on
+each, as listed below with the failed checks of each case.
+
+============================================== ==============================================
+Fault                                          Failing cases
+============================================== ==============================================
+payload streamed from the take, not from the   buffer_room 56, payload_stalls 13, random 143,
+frame start                                    frame_start_delay 689, stop_staged 10,140,
+                                               power_fail_staged 10,269, stop_frame_start 5,191
+``response_head`` ignored                      sizes 9, same_qp_order 3, payload_stalls 13,
+                                               lane_stop_clear 1, random 139,
+                                               frame_start_delay 12, response_head 8
+staged packets not discarded under a stop      stop_staged 6, power_fail_staged 6,
+                                               stop_frame_start 2
+============================================== ==============================================

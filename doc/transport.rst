@@ -734,20 +734,43 @@ result after a random delay. A duplicate atomic waits on the original's
 slot while that result is pending and otherwise takes the cached value. A
 model of the read engine presents the packets of the queued READs with
 random stalls, one packet at a time, taking the READs of different QPs in
-turn. A second path feeds commands straight into the region table.
+turn, and presents a READ only while ``response_head`` names its entry. A
+stand-in for the lane's egress stage is filled by each take and emptied when
+the egress builder starts the frame, up to 3 cycles later, or up to 30 in
+the random queue case. It drives ``egress_empty`` and starts no frame while
+the lane is stopped. A second path feeds commands straight into the region
+table.
 
 A reference model written from the Transport Rules predicts every command
 of the transport and of the region table, every verdict and every register
 read. It applies each register access and each request in the cycle in
 which the unit takes it, and it follows the region table's verdicts. A
 model of the response queue checks every choice against the entry first
-in send order (section 7.3) that is ready and heads its QP's chain, and checks each entry and its
-remote address at the egress, a READ packet with the PSN, part and byte
-count of the presented packet. It follows the queue's own view of a
-presented packet and of a copied result, and checks that view. An entry
-must not become ready before its result is taken, and must be ready 120
-cycles after it. The directed cases also check the
-outcome that each rule gives, independently of the reference model.
+in send order (section 7.3) that is ready, heads its QP's chain and was
+pushed at least three cycles before, and checks each entry and its remote
+address at the egress, a READ packet with the PSN, part and byte count of
+the presented packet. It follows the queue's own view of a presented packet
+and of a copied result, and checks that view. An entry must not become
+ready before its result is taken, and must be ready 120 cycles after it.
+The model's further checks of the send order are listed below.
+
+=============================== ==============================================================
+Signal                          Rule checked
+=============================== ==============================================================
+choice, ``egress_valid``        neither while the egress stage holds an entry
+``response_head``               each bit equal to the model's head flag of its slot in one of
+                                the last four cycles, which covers the link after a push, the
+                                release after a take and the register
+order matrix                    for every two entries linked and not moved in the last two
+                                cycles, the bit of the pair agrees with the send order
+=============================== ==============================================================
+
+The order matrix is read inside the queue, because the move of a READ
+entry behind the others cannot be seen at the ports. At most one READ
+entry is eligible at a time, the one whose packet is presented, so the
+order among READ entries never decides a choice. The directed cases also
+check the outcome that each rule gives, independently of the reference
+model.
 
 9.2 Cases
 ---------
@@ -800,7 +823,8 @@ queue_pending_flush              a pending FLUSH holds back only its own QP
 queue_full                       32 entries, a full queue with one QP held
 queue_slot_stable                ``response_slot`` moves only after a push
 queue_random                     3,000 entries of every kind with random pending times,
-                                 READ packets, atomic results and egress stalls
+                                 READ packets, atomic results, egress stalls and an egress
+                                 stage held up to 30 cycles
 queue_stop                       power-fail latch and lane stop withdraw and start nothing
 queue_clear                      clear empties the queue, a push in the next cycle
 remote_lookup                    remote fields of a QP reach its response
@@ -815,6 +839,36 @@ queue_atomic_fill                one result copied into the original and a waiti
                                  a later duplicate from the cache
 ================================ ================================================================
 
+``make transport-new-test`` runs a second testbench, which joins the
+transport, the region table and the response queue and drives the queue's
+pushes, results and READ packets from the cases. It has the same egress
+stage stand-in, which holds each response for a time that the case sets. Its
+queue cases are queue_read_named, queue_read_parts, queue_read_interleave,
+queue_wait_fill, queue_fill_copies, queue_fill_same_cycle,
+queue_mixed_order, queue_lane_clear and queue_stop, followed by the cases of
+the send order listed below. The READ, atomic and refusal cases of the
+transport and the region table follow them.
+
+=============================== ==============================================================
+Case                            Rule
+=============================== ==============================================================
+queue_read_priority             an ACK, a FLUSH response and an atomic of QP 51 that turn
+                                ready while a packet of a 10-packet READ of QP 50 fills the
+                                egress stage are each the next response chosen
+queue_read_turns                two and then three READs of different QPs leave one packet
+                                each in turn, with ACKs of another QP among them
+queue_read_same_qp              an ACK, an atomic and a FLUSH response behind a READ of their
+                                QP wait for its last packet, and ``response_head`` shows only
+                                the READ until then
+queue_egress_stage              no entry is presented while the stage is full, nor while a
+                                stopped egress keeps it full
+=============================== ==============================================================
+
+In queue_read_turns the order of the packets comes from the read engine
+stand-in, which presents one packet at a time. The case therefore checks
+that the queue passes every presented packet on in that order while ACKs of
+another QP arrive, and not the turn-taking itself.
+
 Of the message-model counterexamples in the beadwork-rnic Protocol Models,
 section 3, the three of the old connection and the one of the atomic value
 concern these units and are directed cases. The torn pair, the failed-lane
@@ -825,14 +879,22 @@ and the lane reset control and are not covered here.
 --------
 
 ``make transport-test`` lints the four units, builds the testbench, runs
-every case and then the two random cases with seeds 2 and 3. It passes
-with 45 passed, 0 failed, and each seeded run with 1 passed, 0 failed.
-The race, random queue, READ packet and atomic result cases also passed
-with seeds 1 and 4 to 8. In the race case with seed 1, 2,723 of 4,314
-commands were executed and 2,860 responses were sent, and the random queue
-case sent 3,220 responses for 428 READs and 323 atomics. The longest gap
-between two requests taken back to back was 14 cycles for WRITEs and 16
-cycles with refusals among them.
+every case and then the two random cases with seeds 2 and 3. On commit
+4d34aec it passed with 45 passed, 0 failed, and each seeded run with
+1 passed, 0 failed. The race, random queue, READ packet and atomic result
+cases also passed with seeds 1 and 4 to 8, run by hand. In the race case
+with seed 1, 2,760 of 4,314 commands were executed and 2,785 responses
+were sent, and the random queue case sent 3,204 responses for 490 READs
+and 299 atomics. In that case an eligible entry waited for a full egress
+stage in 49,790 cycles, and 38,404,805 pairs of the order matrix were
+compared. The longest gap between two requests taken back to back was
+14 cycles for WRITEs and 16 cycles with refusals among them.
+
+``make transport-new-test`` runs every case of its testbench with seed 1
+and then queue_mixed_order with seeds 2 and 3. On commit 4d34aec the first
+run passed with 24 passed, 0 failed, and each seeded run with 1 passed,
+0 failed, sending 710, 698 and 716 responses for 600 entries.
+queue_mixed_order also passed with seeds 4 to 8, run by hand.
 
 ``make transport-broken-window`` builds a copy of the transport in which
 every PSN up to 2^23 behind the expected one is a duplicate, as if each
@@ -864,6 +926,40 @@ duplicate READ not checked                     read_atomic, region_direct
 entry waiting for a result ready at its push   queue_atomic_fill
 presented packet kept after its take           queue_read_packets, queue_random
 ============================================== ==============================================
+
+Five faults of the send order, the egress stage and ``response_head`` were
+planted in copies of the response queue kept outside the repository, and
+the first run of each make target was repeated on every copy. Each copy
+was rejected, as listed below with the errors that each failing case
+reported.
+
+============================== ===================================== ================================
+Fault                          transport-test                        transport-new-test
+============================== ===================================== ================================
+plain arrival order, READ      queue_random 5,391,711, register_race queue_read_priority 13
+entries never moved            1,809, read_atomic 6,553,
+                               queue_read_packets 345,
+                               region_direct 47, msn 62
+``egress_empty`` ignored       15 cases, queue_random 31,382,        queue_read_priority 1,714,
+                               register_race 393, queue_full 22      queue_read_turns 890,
+                                                                     queue_read_same_qp 39,
+                                                                     queue_egress_stage 198,
+                                                                     queue_mixed_order 1,594
+READ entries never moved       queue_random 163,338, read_atomic     none
+behind the other READs         671, register_race 12,
+                               queue_read_packets 9
+``response_head`` without the  12 cases, queue_random 2,122,902,     queue_read_same_qp 1
+chain                          queue_full 12,038
+an entry that is not a READ    9 cases, queue_random 1,745,725,      7 cases, queue_read_same_qp 12,
+eligible ahead of its chain    queue_full 314                        queue_mixed_order 714
+============================== ===================================== ================================
+
+Most errors of the plain arrival order come from the order matrix check.
+That the choice check alone tells the two orders apart was seen while the
+bench still modelled plain arrival order, when it reported 938 errors in
+queue_random against the queue of section 7.3. The move of READ entries
+is caught only by the order matrix check, for the reason given in section
+9.1.
 
 The race case found a deadlock in the region table, which could return to
 a hold state with no command held when a register access and the output
