@@ -267,7 +267,8 @@ Specification, section 12.1). All their words are in the return FIFO, since
 a packet is taken only once complete. Every other packet in the queue is
 discarded in order, the packets taken but waiting in front of the egress
 builder included, because a stopped egress starts no frame. A frame start
-counted in the cycle the stop is first seen still streams its packet. For each one the engine pops entries until it has seen
+that comes in the first cycle of the stop or before it still streams its
+packet. For each one the engine pops entries until it has seen
 the fetch's word count or a cancel word, so every fetch is counted as
 answered whether the channel finished it or cancelled it after a whole
 number of pairs. A packet with no fetch is dropped at once. A stop ends
@@ -401,33 +402,27 @@ response_head                   a job held by its bit for 800 cycles while jobs 
                                 fetched only after the last take of the first
 =============================== ==============================================================
 
-The default run takes every case except ``stop_frame_start_same_cycle``,
-which runs on its own because the engine's assertion ends the simulation
-there. The results of ``make read-test`` with seed 1, run on commit
-4d34aec, are listed below. The default run was also repeated by hand
-with seeds 2 and 3 on the same testbench.
+The results of ``make read-test`` with seed 1 are listed below, from the
+run on the commit that added the frame start in the first cycle of a stop
+to the discard condition. The cases were also run by hand with seeds 2 and
+3 on the testbench before that case joined the default run.
 
 =============================== ==============================================================
 Run                             Result
 =============================== ==============================================================
-default, seed 1                 10,197,990 passed, 0 failed in 2,580,251 cycles, with 9,357
-                                frames started, 7 staged packets discarded and the first word
+every case, seed 1              10,202,132 passed, 0 failed in 2,583,304 cycles, with 9,360
+                                frames started, 8 taken packets discarded and the first word
                                 at most 8 cycles after its frame start
-default, seeds 2 and 3          10,497,600 and 10,352,784 passed, 0 failed
-stop_frame_start_same_cycle     failed, no closing line
+every case but the first-cycle  10,497,600 and 10,352,784 passed, 0 failed
+stop, seeds 2 and 3
 =============================== ==============================================================
 
-``stop_frame_start_same_cycle`` is a listed miss. A frame that starts in
-the first cycle of a stop is not streamed. With a second packet staged,
-the engine discards the started packet and streams the next one into its
-frame, so the first word came 265 cycles after the frame start and none
-of the words checked matched the started packet. With no packet behind
-it, the engine's assertion that a frame start counts only a taken packet
-fails and ends the run. In the lane the egress takes its stop from a
-register loaded in the same cycle as the engine's, so it starts no frame
-in that cycle and the case does not arise there. The case stays in
-``make read-test``, which fails until the engine streams such a frame or
-section 7.1 rules the frame start out in that cycle.
+Before the discard condition took the frame start of the same cycle,
+``stop_frame_start_same_cycle`` failed: the engine discarded the started
+packet and streamed the next staged one into its frame, and with none
+staged its assertion that a frame start counts only a taken packet ended
+the run. In the lane the egress takes its stop from a register loaded in
+the same cycle as the engine's, so it starts no frame in that cycle.
 
 A bring-up bench that is not kept in the repository checked every packet's
 slot, PSN, part, size and payload against a memory image, every fetch

@@ -747,13 +747,14 @@ of the transport and of the region table, every verdict and every register
 read. It applies each register access and each request in the cycle in
 which the unit takes it, and it follows the region table's verdicts. A
 model of the response queue checks every choice against the entry first
-in send order (section 7.3) that is ready, heads its QP's chain and was
-pushed at least three cycles before, and checks each entry and its remote
+in the queue's order (section 7.3) that is ready, heads its QP's chain and
+was pushed at least three cycles before, a READ entry only while the
+queue's registered flag shows no other kind sendable, and checks each entry and its remote
 address at the egress, a READ packet with the PSN, part and byte count of
 the presented packet. It follows the queue's own view of a presented packet
 and of a copied result, and checks that view. An entry must not become
 ready before its result is taken, and must be ready 120 cycles after it.
-The model's further checks of the send order are listed below.
+The model's further checks of the order are listed below.
 
 =============================== ==============================================================
 Signal                          Rule checked
@@ -762,12 +763,16 @@ choice, ``egress_valid``        neither while the egress stage holds an entry
 ``response_head``               each bit equal to the model's head flag of its slot in one of
                                 the last four cycles, which covers the link after a push, the
                                 release after a take and the register
+``others_sendable``             equal to the model's flag of an entry other than a READ that
+                                is ready and heads its chain, in one of the last four cycles
 order matrix                    for every two entries linked and not moved in the last two
-                                cycles, the bit of the pair agrees with the send order
+                                cycles, the bit of the pair agrees with the model's arrival
+                                order, in which a READ entry arrives again after each packet
+                                but its last
 =============================== ==============================================================
 
-The order matrix is read inside the queue, because the move of a READ
-entry behind the others cannot be seen at the ports. At most one READ
+The order matrix and the flag are read inside the queue, because the move
+of a READ entry behind the others cannot be seen at the ports. At most one READ
 entry is eligible at a time, the one whose packet is presented, so the
 order among READ entries never decides a choice. The directed cases also
 check the outcome that each rule gives, independently of the reference
@@ -928,11 +933,12 @@ entry waiting for a result ready at its push   queue_atomic_fill
 presented packet kept after its take           queue_read_packets, queue_random
 ============================================== ==============================================
 
-Five faults of the send order, the egress stage and ``response_head`` were
-planted in copies of the response queue kept outside the repository, and
-the first run of each make target was repeated on every copy. Each copy
-was rejected, as listed below with the errors that each failing case
-reported.
+Five faults of the order, the egress stage and ``response_head`` were
+planted in copies of the response queue of commit b6c6018 kept outside the
+repository, and the first run of each make target was repeated on every
+copy. That queue kept the other kinds ahead of the READ entries inside the
+order matrix, and the bench then modelled that order. Each copy was
+rejected, as listed below with the errors that each failing case reported.
 
 ============================== ===================================== ================================
 Fault                          transport-test                        transport-new-test
@@ -958,9 +964,14 @@ eligible ahead of its chain    queue_full 314                        queue_mixed
 Most errors of the plain arrival order come from the order matrix check.
 That the choice check alone tells the two orders apart was seen while the
 bench still modelled plain arrival order, when it reported 938 errors in
-queue_random against the queue of section 7.3. The move of READ entries
-is caught only by the order matrix check, for the reason given in section
-9.1.
+queue_random. The move of READ entries is caught only by the order matrix
+check, for the reason given in section 9.1.
+
+On the current queue, which holds READ entries back with a registered
+flag, two faults were planted the same way. With the flag ignored,
+transport-new-test failed queue_read_priority with 2 errors. With the flag
+holding back the other kinds instead of READs, transport-test failed
+model_value_by_reference, whose responses stopped after the first.
 
 The race case found a deadlock in the region table, which could return to
 a hold state with no command held when a register access and the output

@@ -25,12 +25,9 @@ $(READ_TEST_BIN): $(READ_TEST_SOURCES) $(READ_TEST_BENCH)/read_engine_cases.svh
 	  --Mdir $(READ_TEST_BUILD)/sim -I$(READ_TEST_BENCH) -o Vread_engine_tb $(READ_TEST_SOURCES) \
 	  > $(READ_TEST_BUILD)/sim/build.log 2>&1 || (cat $(READ_TEST_BUILD)/sim/build.log; false)
 
-# The default run takes every case but one. The frame start in the first
-# cycle of a stop runs on its own, because the engine's own assertion ends
-# the simulation there, and it is a listed miss until the engine streams
-# that frame. A run passes only with exit 0 and a closing line that shows
-# no failure. A time-out, a crash or a missing closing line fails.
-READ_TEST_RUNS := all stop_frame_start_same_cycle
+# A run passes only with exit 0 and a closing line that shows no failure.
+# A time-out, a crash or a missing closing line fails.
+READ_TEST_RUNS := all
 
 read-test: $(READ_TEST_BIN)
 	@passed=0; failed=0; \

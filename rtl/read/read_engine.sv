@@ -458,8 +458,9 @@ module read_engine
   logic [2:0]                  buffer_count;
 
   // The frame start is counted a cycle late, so a packet is not discarded
-  // while its start is still on the way. A discarded packet is counted as
-  // started, so the count never falls behind the stream.
+  // while its start is on the way, in that cycle or the next. A discarded
+  // packet is counted as started, so the count never falls behind the
+  // stream.
   always_ff @(posedge clk) begin
     if (clear) begin
       queue_started <= '0;
@@ -472,7 +473,7 @@ module read_engine
 
   assign stream_start      = stream == STREAM_IDLE && !stage_valid && queue_stream != queue_started;
   assign discard_start     = stream == STREAM_IDLE && !stage_valid && queue_stream == queue_started
-                          && !frame_started && queue_stream != queue_tail && stop;
+                          && !read_frame_start && !frame_started && queue_stream != queue_tail && stop;
   assign discard_presented = discard_start && queue_stream == queue_present;
 
   assign source_space = {1'b0, buffer_count} + {3'd0, stage_valid} < 4'(BUFFER_DEPTH);

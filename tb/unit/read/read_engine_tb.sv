@@ -772,7 +772,8 @@ module read_engine_tb;
     string  names [$] = '{"sizes", "top_of_memory", "longest", "buffer_room", "wait_seq", "same_qp_order",
                           "interleave", "job_list_full", "payload_stalls", "power_fail", "power_fail_streaming",
                           "lane_stop_clear", "reset", "random", "frame_start_delay", "stop_staged",
-                          "power_fail_staged", "stop_frame_start", "response_head"};
+                          "power_fail_staged", "stop_frame_start", "stop_frame_start_same_cycle",
+                          "response_head"};
 
     if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h0000_0100_0000_01B3;
     if ($value$plusargs("case=%s", case_name)) names = '{case_name};

@@ -1021,7 +1021,7 @@ module transport_tb;
     longint    filled_at;
     response_t response;
     longint    order;          // arrival
-    longint    rank;           // place in the send order within its group
+    longint    arrived;        // cycle it last arrived in the queue's order
     longint    linked_at;      // first cycle in which it can be chosen
     longint    moved_at;       // cycle of its last move in the send order
   } slot_model_t;
@@ -1032,7 +1032,6 @@ module transport_tb;
 
   slot_model_t slot_model[RESPONSE_SLOTS];
   longint      push_order;
-  longint      read_rank_next;
   int          picked_slot = -1;
   remote_t     remote_at_lookup;
   remote_t     remote_before_lookup;
@@ -1043,6 +1042,7 @@ module transport_tb;
   logic [4:0]  packet_slot_before;
   bit          packet_valid_before;
   logic [RESPONSE_SLOTS-1:0] head_history[HEAD_WINDOW];
+  bit          others_history[HEAD_WINDOW];
   longint      gated_choices;
   longint      order_checks;
 
@@ -1066,9 +1066,18 @@ module transport_tb;
     return heads_chain(i) && sendable(i) && cycle >= slot_model[i].linked_at;
   endfunction
 
+  // Arrival order, a READ entry arriving again after each packet but its
+  // last. Entries that arrive in the same cycle are ordered by slot.
   function automatic bit goes_before(int i, int j);
-    if (slot_model[i].is_read != slot_model[j].is_read) return !slot_model[i].is_read;
-    return slot_model[i].rank < slot_model[j].rank;
+    if (slot_model[i].arrived != slot_model[j].arrived) return slot_model[i].arrived < slot_model[j].arrived;
+    return i < j;
+  endfunction
+
+  // A READ entry is held back while another kind was sendable in the cycle
+  // before, which the queue registers. The choice is checked against the
+  // queue's own flag, and the flag against the model's history.
+  function automatic bit choosable(int i);
+    return eligible(i) && !(slot_model[i].is_read && responses.others_sendable);
   endfunction
 
   function automatic logic [RESPONSE_SLOTS-1:0] eligible_slots();
@@ -1142,7 +1151,7 @@ module transport_tb;
           end
         best = -1;
         foreach (slot_model[i])
-          if (eligible(i) && (best < 0 || goes_before(i, best)))
+          if (choosable(i) && (best < 0 || goes_before(i, best)))
             best = i;
         if (best < 0)
           error($sformatf("response slot %0d chosen with no entry eligible", chosen));
@@ -1195,8 +1204,7 @@ module transport_tb;
           if (last) begin
             slot_model[picked_slot].valid = 1'b0;
           end else begin
-            slot_model[picked_slot].rank     = read_rank_next;
-            read_rank_next++;
+            slot_model[picked_slot].arrived  = cycle + 1;
             slot_model[picked_slot].moved_at = cycle;
           end
           sent.push_back(egress_response);
@@ -1225,8 +1233,7 @@ module transport_tb;
         slot_model[response_slot].filled    = 1'b0;
         slot_model[response_slot].response  = push_response;
         slot_model[response_slot].order     = push_order;
-        slot_model[response_slot].rank      = push_response.kind == RESPONSE_READ ? read_rank_next : push_order;
-        if (push_response.kind == RESPONSE_READ) read_rank_next++;
+        slot_model[response_slot].arrived   = cycle + 2;
         slot_model[response_slot].linked_at = cycle + LINK_CYCLES;
         slot_model[response_slot].moved_at  = cycle;
         push_order++;
@@ -1250,9 +1257,27 @@ module transport_tb;
       check_order();
     end
 
-    // Heads of the chains after this cycle's changes
-    for (int k = HEAD_WINDOW - 1; k > 0; k--) head_history[k] = head_history[k - 1];
-    foreach (slot_model[i]) head_history[0][i] = !rst && heads_chain(i);
+    // Heads of the chains and sendable entries of other kinds than READ
+    // after this cycle's changes
+    if (!rst) begin
+      bit allowed;
+      allowed = 1'b0;
+      for (int k = 0; k < HEAD_WINDOW; k++)
+        if (responses.others_sendable === others_history[k]) allowed = 1'b1;
+      if (!allowed)
+        error($sformatf("others_sendable is %b, the model had %b %b %b %b in the last four cycles",
+                        responses.others_sendable, others_history[0], others_history[1], others_history[2],
+                        others_history[3]));
+    end
+    for (int k = HEAD_WINDOW - 1; k > 0; k--) begin
+      head_history[k]   = head_history[k - 1];
+      others_history[k] = others_history[k - 1];
+    end
+    others_history[0] = 1'b0;
+    foreach (slot_model[i]) begin
+      head_history[0][i] = !rst && heads_chain(i);
+      if (!rst && eligible(i) && !slot_model[i].is_read) others_history[0] = 1'b1;
+    end
 
     // Remote changes for the settle rule
     if (!rst && qp_register_valid && qp_register_ready && qp_register_request.write
