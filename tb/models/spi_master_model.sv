@@ -18,6 +18,7 @@ module spi_master_model #(
 
   semaphore bus = new(1);
   longint   transfers = 0;
+  realtime  frame_end = -1.0;      // chip select rise of the latest frame
 
   initial begin
     sck  = 1'b0;
@@ -51,6 +52,7 @@ module spi_master_model #(
     #(SCK_PERIOD_NS / 2.0);
     cs_n = 1'b1;
     mosi = 1'b0;
+    frame_end = $realtime;
     #(SCK_PERIOD_NS);
     transfers++;
     bus.put(1);

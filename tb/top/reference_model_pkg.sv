@@ -268,6 +268,13 @@ package reference_model_pkg;
     // such frame per clear that the egress took in the middle of a frame.
     int           abandoned_allowed  = 0;
     int           abandoned_seen     = 0;
+
+    // A lane reset during a READ response may cut the frame being built
+    // (beadwork-rnic Specification, section 13.2). The bench allows one per
+    // such reset, and the frame must keep its full length, end in zero
+    // bytes and carry the ICRC inverted.
+    int           cut_allowed        = 0;
+    int           cut_seen           = 0;
     realtime      latency_max        = 0.0;
 
     // FLUSHes answered since the statistics were last cleared, and those
@@ -1107,6 +1114,16 @@ package reference_model_pkg;
       expected_response  expected;
 
       problem = decode_frame(frame.bytes, fields);
+      if (problem == "ICRC" && cut_seen < cut_allowed) begin
+        string why;
+        why = cut_by_clear(frame, fields);
+        if (why == "") begin
+          cut_seen++;
+          return;
+        end
+        error(name, $sformatf("frame with a wrong ICRC is not a READ frame cut by the lane clear: %s",
+                              why));
+      end
       if (problem == "ICRC" && abandoned_seen < abandoned_allowed) begin
         abandoned_seen++;
         note(name, $sformatf("frame abandoned at a lane clear, %0d bytes with a wrong ICRC",
@@ -1198,6 +1215,55 @@ package reference_model_pkg;
         error(name, $sformatf("QP %0d ATOMIC ACK PSN %06h returns %016h, expected %016h", qp,
                               fields.psn, fields.atomic_value, expected.atomic_value));
       responses_matched++;
+    endfunction
+
+    // A READ response packet still due, at its full length, with the bytes
+    // before its zero tail allowed by the READ and the ICRC inverted. The
+    // packet's entry is taken out, because no other copy of it can come.
+    function string cut_by_clear(wire_frame frame, frame_fields fields);
+      qp_context        state;
+      expected_response expected;
+      int               ip_first;
+      int               ip_length;
+      int               kept;
+      int               match = -1;
+
+      if (fields.type_of_frame != FRAME_ROCE || !(fields.opcode inside {8'h0D, 8'h0E, 8'h0F, 8'h10})
+          || fields.payload.size() == 0)
+        return $sformatf("not a READ response with payload (%s)", fields.describe());
+      ip_first  = fields.vlan_present ? 18 : 14;
+      ip_length = get_field(frame.bytes, ip_first + 2, 2);
+      if (get_le32(frame.bytes, ip_first + ip_length - 4)
+          != ~roce_icrc(frame.bytes, ip_first, ip_length - 4))
+        return $sformatf("ICRC not inverted (%s)", fields.describe());
+      if (!qp_by_remote.exists(fields.destination_qpn))
+        return $sformatf("unknown QPN (%s)", fields.describe());
+
+      state = qps[qp_by_remote[fields.destination_qpn]];
+      foreach (state.pending[i])
+        if (match < 0 && state.pending[i].kind == EXPECT_READ && state.pending[i].psn == fields.psn
+            && state.pending[i].opcode == fields.opcode)
+          match = i;
+      if (match < 0)
+        return $sformatf("no READ packet of that PSN due (%s)", fields.describe());
+      expected = state.pending[match];
+      if (fields.payload.size() != expected.packet_bytes)
+        return $sformatf("%0d payload bytes instead of %0d (%s)", fields.payload.size(),
+                         expected.packet_bytes, fields.describe());
+
+      kept = fields.payload.size();
+      while (kept > 0 && fields.payload[kept - 1] == 8'h00)
+        kept--;
+      for (int i = 0; i < kept; i++)
+        if (!expected.read.allowed(expected.packet_offset + i, fields.payload[i]))
+          return $sformatf("byte %0d before the zero tail returns %02h, allowed %s (%s)", i,
+                           fields.payload[i], expected.read.choices(expected.packet_offset + i),
+                           fields.describe());
+
+      state.pending.delete(match);
+      note(name, $sformatf("READ response PSN %06h cut by the lane clear: %0d of %0d payload bytes sent, the rest zero, ICRC inverted",
+                           fields.psn, kept, fields.payload.size()));
+      return "";
     endfunction
 
     // Every byte must be one the READ may return, and a pair that only

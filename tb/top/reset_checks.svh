@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_checks.svh : first access after each reset, drain backlog
+// reset_checks.svh : first access after resets, drain backlog, resets during READs
 // ============================================================================
 
   // Included in tb_top. Each check fails the scenario in a build without
@@ -543,4 +543,355 @@
 `else
     error("drain", "power_fail_backlog: this build has no latch probe");
 `endif
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane reset during a READ response
+  // --------------------------------------------------------------------------
+  // Chip select fall to rise of a register write frame
+  localparam real SPI_WRITE_NS           = 6500.0;
+
+  // READ RESPONSE MIDDLE of 1,024 bytes on the wire, preamble and FCS included
+  localparam real READ_MIDDLE_WIRE_NS    = 8752.0;
+
+  // Three READ frames of 272 words fit in the 1,024-word transmit FIFO of the
+  // MAC, and the frame being built is the fourth
+  localparam int  READ_FRAMES_AFTER_STOP = 4;
+
+  // Polls STATUS until the reset busy bit of every lane in the mask is low.
+  // A handshake that never ends fails here, with STATUS in the message.
+  task automatic wait_reset_over(logic [1:0] lanes, realtime requested, real limit_us,
+                                 string what, output logic [31:0] status);
+    forever begin
+      bus_read(REG_STATUS, status);
+      if ((status[STATUS_RESET_BUSY +: 2] & lanes) == 2'b00) begin
+        note("reset", $sformatf("%s: reset busy low %0.1f us after the LANE_RESET write, STATUS %08h",
+                                what, ($realtime - requested) / 1000.0, status));
+        return;
+      end
+      if ($realtime - requested > limit_us * 1000.0) begin
+        error("reset", $sformatf("%s: the lane reset never finished, STATUS %08h still shows reset busy %0.1f us after the LANE_RESET write, bound %0.0f us",
+                                 what, status, ($realtime - requested) / 1000.0, limit_us));
+        return;
+      end
+      #1000;
+    end
+  endtask
+
+  // The lanes of a reset that did not finish stay paused with their
+  // outcomes open, and later checks on them report that they did not run.
+  task automatic end_lane_reset(logic [1:0] lanes, logic [31:0] status);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!lanes[lane])
+        continue;
+      arp_streaming[lane] = 0;
+      if (status[STATUS_RESET_BUSY + lane]) begin
+        lane_hung[lane] = 1;
+        continue;
+      end
+      reference[lane].hold_open = 0;
+      reference[lane].lane_reset_done();
+      reprovision(lane);
+      pause_port(lane, 0);
+    end
+  endtask
+
+  task automatic issue_lane_reset(int port, output realtime requested);
+    pause_port(port, 1);
+    reference[port].hold_open = 1;
+    reference[port].cut_allowed = reference[port].cut_seen + 1;
+    bus_write(REG_LANE_RESET, 32'(1 << port));
+    requested = spi.frame_end;
+    reference[port].lane_reset_requested();
+  endtask
+
+  // Where the LANE_RESET write ended against the READ packets on the wire,
+  // and how many packets started after it
+  function automatic string reset_landing(int port, logic [23:0] qpn, logic [23:0] first_psn,
+                                          int packets, realtime requested, output int later,
+                                          output realtime first_start);
+    sent_frame   frame;
+    logic [23:0] packet;
+    int          ended   = 0;
+    int          during  = 0;
+    later       = 0;
+    first_start = -1.0;
+    foreach (sent_frames[port][i]) begin
+      frame  = sent_frames[port][i];
+      packet = frame.psn - first_psn;
+      if (frame.kind != SENT_READ || frame.qpn != qpn || packet >= 24'(packets))
+        continue;
+      if (packet == 0)
+        first_start = frame.start_time;
+      if (frame.end_time <= requested)
+        ended = packet + 1;
+      else if (frame.start_time <= requested)
+        during = packet + 1;
+      else
+        later++;
+    end
+    if (during > 0)
+      return $sformatf("during packet %0d", during);
+    if (ended == 0)
+      return "before the first packet";
+    if (later == 0)
+      return $sformatf("after packet %0d, the last sent", ended);
+    return $sformatf("between packets %0d and %0d", ended, ended + 1);
+  endfunction
+
+  // LANE_RESET aimed at a point of a READ response on an otherwise quiet
+  // port. The write lasts 6.5 us, so it starts that long before its aim.
+  task automatic read_reset(int port, int index, longint offset, int length, string at,
+                            real busy_us);
+    requester_qp qp;
+    wire_frame   request;
+    logic [23:0] first_psn;
+    logic [31:0] status;
+    realtime     requested;
+    realtime     started;
+    realtime     first_start;
+    longint      starts;
+    string       aimed;
+    string       landed;
+    int          packets;
+    int          wanted;
+    int          later;
+
+    if (lane_hung[port]) begin
+      error("reset", $sformatf("lane %0d: lane reset %s not run, because an earlier lane reset never finished",
+                               port, at));
+      return;
+    end
+    qp = find_qp(port, index);
+    if (qp == null)
+      return;
+    packets = (length + 1023) / 1024;
+    case (at)
+      "before":  begin aimed = "before the first packet"; wanted = 0;       end
+      "first":   begin aimed = "during packet 1";         wanted = 1;       end
+      "between": begin aimed = "between packets 2 and 3"; wanted = 2;       end
+      "last":    begin aimed = $sformatf("during packet %0d", packets); wanted = packets; end
+      "arrival": begin aimed = "";                        wanted = 0;       end
+      default: begin
+        error("scenario", $sformatf("%s: at=%s, not before, arrival, first, between or last",
+                                    command_where, at));
+        return;
+      end
+    endcase
+    if (packets < 3) begin
+      error("scenario", $sformatf("%s: a READ of %0d bytes has fewer than three packets",
+                                  command_where, length));
+      return;
+    end
+
+    // The aim counts frame starts, so the port must be quiet
+    started = $realtime;
+    while ((queued(port) > 0 || reference[port].outstanding() > 0) && $realtime - started < 300000.0)
+      #1000;
+    if (reference[port].outstanding() > 0) begin
+      error("reset", $sformatf("lane %0d: %0d responses still due after 300 us, so the READ cannot be aimed",
+                               port, reference[port].outstanding()));
+      return;
+    end
+    #5000;
+
+    request   = requesters[port].read_request(qp, requesters[port].regions[0], offset, length);
+    first_psn = request.fields.psn;
+    starts    = frames_started[port];
+
+    // The write ends 2 us after the request has arrived, once the READ is
+    // dispatched and before its first packet can be fetched and built
+    if (at == "before") begin
+      fork
+        begin
+          automatic int        send_port = port;
+          automatic wire_frame send      = request;
+          automatic real       lead      = SPI_WRITE_NS - 2000.0 - (send.bytes.size() + 12) * 8.0;
+          #(lead);
+          enqueue(send_port, send);
+        end
+      join_none
+    end else if (at == "arrival") begin
+      enqueue(port, request);
+      started = $realtime;
+      while (!request.finished && $realtime - started < 200000.0)
+        #8;
+    end else begin
+      enqueue(port, request);
+      started = $realtime;
+      while (frames_started[port] < starts + wanted && $realtime - started < 200000.0)
+        #8;
+      if (frames_started[port] < starts + wanted) begin
+        error("reset", $sformatf("lane %0d: READ packet %0d never started on the wire", port, wanted));
+        return;
+      end
+      if (at == "between")
+        #(READ_MIDDLE_WIRE_NS + 48.0 - SPI_WRITE_NS);
+    end
+    issue_lane_reset(port, requested);
+    note("reset", $sformatf("lane %0d: LANE_RESET written at %0.3f us, %s, READ of QP %0d PSN %06h",
+                            port, requested / 1000.0,
+                            pick(aimed != "", {"aimed ", aimed}, "started as the READ arrived"),
+                            index, first_psn));
+
+    start_arp_stream(port);
+    close_window(port);
+    wait_reset_over(2'(1 << port), requested, busy_us, $sformatf("lane %0d", port), status);
+    end_lane_reset(2'(1 << port), status);
+
+    // Frames already in the MAC or being built have left by now
+    if ($realtime < requested + (READ_FRAMES_AFTER_STOP + 2) * READ_PACKET_NS)
+      #(requested + (READ_FRAMES_AFTER_STOP + 2) * READ_PACKET_NS - $realtime);
+    landed = reset_landing(port, qp.own_qpn, first_psn, packets, requested, later, first_start);
+    if (aimed != "" && landed != aimed)
+      error("reset", $sformatf("lane %0d: LANE_RESET aimed %s landed %s, so the aimed point was not tested",
+                               port, aimed, landed));
+    if (later > READ_FRAMES_AFTER_STOP)
+      error("reset", $sformatf("lane %0d: %0d packets of the READ started after the LANE_RESET write, more than the %0d that the MAC FIFO and the builder can hold",
+                               port, later, READ_FRAMES_AFTER_STOP));
+    if (first_start < 0.0)
+      note("reset", $sformatf("lane %0d: READ arrived at %0.3f us, LANE_RESET landed %s of %0d, no packet sent",
+                              port, request.end_time / 1000.0, landed, packets));
+    else
+      note("reset", $sformatf("lane %0d: READ arrived at %0.3f us, first packet at %0.3f us, LANE_RESET landed %s of %0d, %0d packets started after it",
+                              port, request.end_time / 1000.0, first_start / 1000.0, landed,
+                              packets, later));
+  endtask
+
+  // A WRITE with AckReq, a persistence FLUSH of it and a READ of the same
+  // bytes, all answered, as by a lane that serves again. A response is
+  // predicted only once its request has reached the reference model, so
+  // the wait covers the requests on the wire as well.
+  task automatic serve(int port, int index, longint offset, real limit_us);
+    requester_qp qp;
+    wire_frame   frames[$];
+    realtime     started;
+    int          waiting;
+
+    if (lane_hung[port]) begin
+      error("reset", $sformatf("lane %0d: serve check not run, because the lane reset never finished",
+                               port));
+      return;
+    end
+    qp = find_qp(port, index);
+    if (qp == null)
+      return;
+    requesters[port].write_message(qp, requesters[port].regions[0], offset, 1500, 1, frames);
+    frames.push_back(requesters[port].flush(qp, requesters[port].regions[0], offset, 1500, 2, 0));
+    frames.push_back(requesters[port].read_request(qp, requesters[port].regions[0], offset, 1500));
+    foreach (frames[i])
+      enqueue(port, frames[i]);
+
+    started = $realtime;
+    do begin
+      #1000;
+      waiting = 0;
+      foreach (frames[i])
+        waiting += !frames[i].processed;
+    end while ((waiting > 0 || reference[port].outstanding_on(index) > 0)
+               && $realtime - started < limit_us * 1000.0);
+    if (waiting > 0 || reference[port].outstanding_on(index) > 0)
+      error("reset", $sformatf("lane %0d QP %0d: WRITE, FLUSH and READ not all answered %0.0f us after they were queued, %0d requests still on the wire and %0d responses due",
+                               port, index, limit_us, waiting,
+                               reference[port].outstanding_on(index)));
+    else
+      note("reset", $sformatf("lane %0d QP %0d serves: WRITE, FLUSH and READ answered %0.1f us after they were queued",
+                              port, index, ($realtime - started) / 1000.0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power fail during READ responses
+  // --------------------------------------------------------------------------
+  // A register read frame, chip select fall to the end of the transfer
+  localparam real STATUS_READ_NS = 7400.0;
+
+  task automatic check_power_latch(real low_ns);
+    logic [31:0] status;
+    bus_read(REG_STATUS, status);
+    if (!status[STATUS_POWER_FAIL])
+      error("power", $sformatf("power fail of %0.2f us not latched, STATUS %08h", low_ns / 1000.0,
+                               status));
+    if (mgmt_int_n !== 1'b0)
+      error("power", "mgmt_int_n not asserted for the power fail");
+  endtask
+
+  // The input falls once both ports have sent READ packets, rises again
+  // after low_ns, and the lanes are recovered as in the beadwork-rnic User
+  // Guide, section 5, with one LANE_RESET write of both bits.
+  task automatic power_fail_reads(real low_ns, real reset_us, real busy_us, int read_packets);
+    logic [31:0] status;
+    realtime     started;
+    realtime     fall;
+    realtime     requested;
+
+    if (reset_us * 1000.0 < low_ns) begin
+      error("scenario", $sformatf("%s: LANE_RESET at %0.1f us would come while the input is low",
+                                  command_where, reset_us));
+      return;
+    end
+
+    started = $realtime;
+    while ((read_packets_sent[0] < read_packets || read_packets_sent[1] < read_packets)
+           && $realtime - started < 500000.0)
+      #100;
+    if (read_packets_sent[0] < read_packets || read_packets_sent[1] < read_packets) begin
+      error("power", $sformatf("%0d and %0d READ packets sent on ports 0 and 1, not %0d each",
+                               read_packets_sent[0], read_packets_sent[1], read_packets));
+      return;
+    end
+
+    for (int port = 0; port < 2; port++) begin
+      pause_port(port, 1);
+      reference[port].power_fail();
+    end
+    supervisor.fail();
+    fall = $realtime;
+    note("power", $sformatf("power_fail_n low for %0.2f us with READ responses on both wires",
+                            low_ns / 1000.0));
+    fork
+      close_window(0);
+      close_window(1);
+    join_none
+
+    // The latch sets within 744 ns of the fall. STATUS is read while the
+    // input is low if the read fits, otherwise after the pulse.
+    if (low_ns >= 1000.0 + STATUS_READ_NS) begin
+      #1000;
+      check_power_latch(low_ns);
+      #(fall + low_ns - $realtime);
+      supervisor.restore();
+    end else begin
+      #(low_ns);
+      supervisor.restore();
+      if ($realtime < fall + 1000.0)
+        #(fall + 1000.0 - $realtime);
+      check_power_latch(low_ns);
+    end
+
+    if ($realtime < fall + reset_us * 1000.0)
+      #(fall + reset_us * 1000.0 - $realtime);
+    else if ($realtime > fall + reset_us * 1000.0 + 1.0)
+      error("power", $sformatf("LANE_RESET written %0.2f us after the fall, later than the %0.2f us asked for",
+                               ($realtime - fall) / 1000.0, reset_us));
+    ordering.power_restored();
+    for (int port = 0; port < 2; port++) begin
+      reference[port].hold_open = 1;
+      start_arp_stream(port);
+    end
+    bus_write(REG_LANE_RESET, 32'h3);
+    requested = spi.frame_end;
+    for (int port = 0; port < 2; port++)
+      reference[port].lane_reset_requested();
+    note("power", $sformatf("LANE_RESET of both lanes written from %0.2f to %0.2f us after the fall",
+                            (requested - SPI_WRITE_NS - fall) / 1000.0, (requested - fall) / 1000.0));
+    fork
+      close_window(0);
+      close_window(1);
+    join
+    wait_reset_over(2'b11, requested, busy_us, "lanes 0 and 1 after the power fail", status);
+    if (status[STATUS_POWER_FAIL])
+      error("power", $sformatf("power-fail latch still set once both lanes were reset with the input high, STATUS %08h",
+                               status));
+    end_lane_reset(2'b11, status);
+    bus_write(REG_INT_STATUS, 32'h1);
   endtask

@@ -254,6 +254,7 @@ module tb_top;
   realtime   latency_limit      = 0.0;
   string     scenario_name      = "unnamed";
   bit        setup_done         = 0;
+  bit        lane_hung[2]       = '{0, 0};
 
   longint    offered_frames[2]   = '{0, 0};
   longint    offered_payload[2]  = '{0, 0};
@@ -490,6 +491,83 @@ module tb_top;
     return (port == 0) ? phy0.queued() : phy1.queued();
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Frames at the transmit pins
+  // --------------------------------------------------------------------------
+  typedef enum int {
+    SENT_READ,
+    SENT_ACK,
+    SENT_ATOMIC,
+    SENT_EMPTY,
+    SENT_ARP,
+    SENT_OTHER
+  } sent_kind_t;
+
+  class sent_frame;
+    sent_kind_t  kind;
+    realtime     start_time;
+    realtime     end_time;
+    logic [23:0] qpn;
+    logic [23:0] psn;
+    logic [7:0]  opcode;
+    logic [31:0] arp_target_ip;
+  endclass
+
+  sent_frame sent_frames[2][$];
+  longint    read_packets_sent[2] = '{0, 0};
+  longint    frames_started[2]    = '{0, 0};
+
+  always @(posedge rgmii0_tx_ctl) frames_started[0]++;
+  always @(posedge rgmii1_tx_ctl) frames_started[1]++;
+
+  // A frame with a wrong ICRC is logged by its headers, so that a READ
+  // frame cut by a lane clear still counts as a READ packet.
+  function automatic void log_transmit(int port, wire_frame frame);
+    sent_frame   record = new;
+    frame_fields fields = new;
+    string       problem;
+
+    record.kind       = SENT_OTHER;
+    record.start_time = frame.start_time;
+    record.end_time   = frame.end_time;
+    problem = (frame.preamble_good && frame.fcs_good && !frame.tx_error)
+              ? decode_frame(frame.bytes, fields) : "FCS";
+    if (problem == "" || problem == "ICRC") begin
+      if (fields.type_of_frame == FRAME_ARP) begin
+        record.kind          = SENT_ARP;
+        record.arp_target_ip = fields.arp_target_ip;
+      end else begin
+        record.qpn    = fields.destination_qpn;
+        record.psn    = fields.psn;
+        record.opcode = fields.opcode;
+        case (fields.opcode)
+          8'h0D, 8'h0E, 8'h0F: record.kind = SENT_READ;
+          8'h10:               record.kind = (fields.payload.size() > 0) ? SENT_READ : SENT_EMPTY;
+          8'h11:               record.kind = SENT_ACK;
+          8'h12:               record.kind = SENT_ATOMIC;
+          default: ;
+        endcase
+      end
+    end
+    if (record.kind == SENT_READ)
+      read_packets_sent[port]++;
+    sent_frames[port].push_back(record);
+  endfunction
+
+  // End on the transmit pins of packet n (1 for the first) of a READ, or a
+  // negative time while it has not left. Only the latest frames are
+  // searched, because the callers wait for a recent packet.
+  function automatic realtime read_packet_end(int port, logic [23:0] qpn, logic [23:0] first_psn,
+                                              int packet);
+    sent_frame frame;
+    for (int i = sent_frames[port].size() - 1; i >= 0 && i >= sent_frames[port].size() - 64; i--) begin
+      frame = sent_frames[port][i];
+      if (frame.kind == SENT_READ && frame.qpn == qpn && frame.psn == first_psn + 24'(packet - 1))
+        return frame.end_time;
+    end
+    return -1.0;
+  endfunction
+
   // Requests that reach the FPGA go through the reference model, and what
   // the lane executes is announced to the ordering checker.
   task automatic deliver_frames(int port);
@@ -533,6 +611,7 @@ module tb_top;
       else
         phy1.from_fpga.get(frame);
       note_transmit_pins(port, frame);
+      log_transmit(port, frame);
       if (!frame.preamble_good || !frame.fcs_good || frame.tx_error) begin
         if (frame.start_time > tolerate_tx_until[port])
           error($sformatf("port%0d", port),
@@ -832,6 +911,11 @@ module tb_top;
     requester.vlan_percent   = settings.vlan;
 
     for (int n = 0; n < settings.count; n++) begin
+      if (lane_hung[port]) begin
+        note("traffic", $sformatf("port %0d stream stopped after %0d requests, because its lane reset never finished",
+                                  port, n));
+        break;
+      end
       while (queued(port) >= 2)
         #64;
       if (settings.gap_ns > 0.0)
@@ -1198,6 +1282,180 @@ module tb_top;
       #1000;
     end
     #2000;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Answers during a long READ response
+  // --------------------------------------------------------------------------
+  // A READ RESPONSE MIDDLE of 1,024 bytes with preamble, FCS and gap
+  localparam real READ_PACKET_NS  = 8848.0;
+
+  // Probes during one READ start after its packets 2, 11 and 20
+  localparam int  PROBE_FIRST     = 2;
+  localparam int  PROBE_SPACING   = 9;
+
+  localparam real ANSWER_LIMIT_NS = 500000.0;
+
+  // Kinds of probe, bits of the kinds mask
+  localparam int  PROBE_WRITE     = 0;
+  localparam int  PROBE_FETCH_ADD = 1;
+  localparam int  PROBE_ARP       = 2;
+
+  // The string variables of an inlined task are kept in the module, and
+  // shared by every process that runs the task, in Verilator 5.046. The
+  // probes of the two ports therefore keep their kind as a number and
+  // build their text in a function.
+  function automatic int probe_kind(int kinds, int number);
+    int chosen[$];
+    for (int kind = 0; kind < 3; kind++)
+      if (kinds[kind])
+        chosen.push_back(kind);
+    return chosen[number % chosen.size()];
+  endfunction
+
+  function automatic string probe_text(int kind, wire_frame request, logic [31:0] sender);
+    case (kind)
+      PROBE_WRITE:     return $sformatf("WRITE PSN %06h of QP %0d", request.fields.psn,
+                                        request.fields.destination_qpn[7:0]);
+      PROBE_FETCH_ADD: return $sformatf("FETCH ADD PSN %06h of QP %0d", request.fields.psn,
+                                        request.fields.destination_qpn[7:0]);
+      default:         return $sformatf("ARP request from %h", sender);
+    endcase
+  endfunction
+
+  // One request of another QP, or an ARP request, sent a given time after
+  // READ packet n has left. The READ packets on the wire from its arrival to
+  // the start of its answer are counted, the frame on the wire at the
+  // arrival among them.
+  task automatic answer_probe(int port, requester_qp reader, logic [23:0] first_psn, int trigger,
+                              requester_qp asker, int kind, real delay, int bound, int number);
+    roce_requester requester;
+    wire_frame     request;
+    wire_frame     frames[$];
+    sent_frame     answer;
+    sent_frame     frame;
+    realtime       started;
+    realtime       trigger_end;
+    realtime       arrival;
+    logic [31:0]   sender;
+    int            count;
+
+    requester = requesters[port];
+    started = $realtime;
+    do begin
+      #100;
+      trigger_end = read_packet_end(port, reader.own_qpn, first_psn, trigger);
+    end while (trigger_end < 0.0 && $realtime - started < ANSWER_LIMIT_NS);
+    if (trigger_end < 0.0) begin
+      error("order", $sformatf("port %0d: READ packet %0d of QP %0d PSN %06h not sent within %0.0f us",
+                               port, trigger, reader.index, first_psn, ANSWER_LIMIT_NS / 1000.0));
+      return;
+    end
+    if (trigger_end + delay > $realtime)
+      #(trigger_end + delay - $realtime);
+
+    sender = 32'h0A00_1000 + (port << 8) + number;
+    case (kind)
+      PROBE_WRITE: begin
+        requester.write_message(asker, requester.regions[0], 32'hC000 + 8 * number, 4, 1, frames);
+        request = frames[0];
+      end
+      PROBE_FETCH_ADD:
+        request = requester.atomic(asker, requester.regions[0], 32'hE000 + 8 * number, 8'h14,
+                                   64'(number + 1), 64'd0);
+      default:
+        request = requester.arp_request(port_ip(port), sender);
+    endcase
+    enqueue(port, request);
+    started = $realtime;
+    while (!request.finished && $realtime - started < ANSWER_LIMIT_NS)
+      #100;
+    arrival = request.end_time;
+
+    answer = null;
+    while (answer == null && $realtime - arrival < ANSWER_LIMIT_NS) begin
+      #200;
+      for (int i = sent_frames[port].size() - 1; i >= 0 && answer == null; i--) begin
+        frame = sent_frames[port][i];
+        if (frame.end_time < arrival)
+          break;
+        if ((kind == PROBE_WRITE && frame.kind == SENT_ACK && frame.qpn == asker.own_qpn
+             && frame.psn == request.fields.psn)
+            || (kind == PROBE_FETCH_ADD && frame.kind == SENT_ATOMIC && frame.qpn == asker.own_qpn
+                && frame.psn == request.fields.psn)
+            || (kind == PROBE_ARP && frame.kind == SENT_ARP && frame.arp_target_ip == sender))
+          answer = frame;
+      end
+    end
+    if (answer == null) begin
+      error("order", $sformatf("port %0d: %s never answered", port,
+                               probe_text(kind, request, sender)));
+      return;
+    end
+
+    count = 0;
+    for (int i = sent_frames[port].size() - 1; i >= 0; i--) begin
+      frame = sent_frames[port][i];
+      if (frame.end_time <= arrival)
+        break;
+      if (frame.kind == SENT_READ && frame.start_time < answer.start_time)
+        count++;
+    end
+    // Every probe is noted, because the errors of one source stop printing
+    note("order", $sformatf("port %0d: %s sent %0.2f us after READ packet %0d of QP %0d was answered %0.1f us after its arrival, behind %0d READ packets",
+                            port, probe_text(kind, request, sender), delay / 1000.0, trigger,
+                            reader.index, (answer.start_time - arrival) / 1000.0, count));
+    if (count > bound)
+      error("order", $sformatf("port %0d: %s answered behind %0d READ packets, more than %0d",
+                               port, probe_text(kind, request, sender), count, bound));
+  endtask
+
+  // Every kind of probe in the mask at each of the points spread over one
+  // READ packet time, three probes in each READ
+  task automatic answer_sweep(int port, int read_index, int index, int kinds, int points,
+                              int length, int bound, int arp_bound);
+    requester_qp reader;
+    requester_qp asker;
+    wire_frame   read;
+    logic [23:0] first_psn;
+    realtime     started;
+    int          packets;
+    int          probes;
+    int          probe;
+    int          kind;
+
+    reader = find_qp(port, read_index);
+    asker  = find_qp(port, index);
+    if (reader == null || asker == null || kinds == 0 || points < 1)
+      return;
+    packets = (length + 1023) / 1024;
+    if (packets < PROBE_FIRST + PROBE_SPACING) begin
+      error("scenario", $sformatf("%s: a READ of %0d bytes is too short for the probes", command_where,
+                                  length));
+      return;
+    end
+    probes = points * $countones(kinds[2:0]);
+    probe  = 0;
+    while (probe < probes) begin
+      read = requesters[port].read_request(reader, requesters[port].regions[0], 0, length);
+      first_psn = read.fields.psn;
+      enqueue(port, read);
+      for (int trigger = PROBE_FIRST; trigger + PROBE_SPACING <= packets && probe < probes;
+           trigger += PROBE_SPACING) begin
+        kind = probe_kind(kinds, probe);
+        answer_probe(port, reader, first_psn, trigger, asker, kind,
+                     (probe / $countones(kinds[2:0])) * READ_PACKET_NS / points,
+                     (kind == PROBE_ARP) ? arp_bound : bound, probe);
+        probe++;
+      end
+      started = $realtime;
+      while (read_packet_end(port, reader.own_qpn, first_psn, packets) < 0.0
+             && $realtime - started < ANSWER_LIMIT_NS)
+        #1000;
+      if (read_packet_end(port, reader.own_qpn, first_psn, packets) < 0.0)
+        error("order", $sformatf("port %0d: last packet of the READ of QP %0d PSN %06h not sent",
+                                 port, read_index, first_psn));
+    end
   endtask
 
   `include "flush_statistics.svh"
@@ -2202,6 +2460,78 @@ module tb_top;
         if (parse_arguments(tokens, "port placement at_least") && required("port")
             && required("placement") && required("at_least"))
           least_top_word[number("port", 0)][number("placement", 2) != 1] = number("at_least", 0);
+      end
+
+      "answer_sweep": begin
+        if (parse_arguments(tokens, "port read_qp qp length kinds points bound arp_bound")
+            && required("port") && required("kinds")) begin
+          string kind_list[$];
+          string text;
+          int    sweep_port;
+          int    sweep_read_qp;
+          int    sweep_qp;
+          int    sweep_kinds;
+          int    sweep_length;
+          int    sweep_points;
+          int    sweep_bound;
+          int    sweep_arp_bound;
+          text = arguments["kinds"];
+          for (int i = 0; i < text.len(); i++)
+            if (text[i] == ",")
+              text[i] = " ";
+          split_line(text, kind_list);
+          sweep_kinds = 0;
+          foreach (kind_list[i])
+            case (kind_list[i])
+              "write":     sweep_kinds |= 1 << PROBE_WRITE;
+              "fetch_add": sweep_kinds |= 1 << PROBE_FETCH_ADD;
+              "arp":       sweep_kinds |= 1 << PROBE_ARP;
+              default: error("scenario", $sformatf("%s: unknown kind %s", command_where,
+                                                   kind_list[i]));
+            endcase
+          sweep_port      = number("port", 0);
+          sweep_read_qp   = number("read_qp", 0);
+          sweep_qp        = number("qp", 1);
+          sweep_length    = number("length", 32768);
+          sweep_points    = number("points", 4);
+          sweep_bound     = number("bound", 5);
+          sweep_arp_bound = number("arp_bound", 4);
+          traffic_running++;
+          fork
+            begin
+              automatic int job_port      = sweep_port;
+              automatic int job_read_qp   = sweep_read_qp;
+              automatic int job_qp        = sweep_qp;
+              automatic int job_kinds     = sweep_kinds;
+              automatic int job_length    = sweep_length;
+              automatic int job_points    = sweep_points;
+              automatic int job_bound     = sweep_bound;
+              automatic int job_arp_bound = sweep_arp_bound;
+              answer_sweep(job_port, job_read_qp, job_qp, job_kinds, job_points, job_length,
+                           job_bound, job_arp_bound);
+              traffic_running--;
+            end
+          join_none
+        end
+      end
+
+      "read_reset": begin
+        if (parse_arguments(tokens, "port qp offset length at busy_us") && required("port")
+            && required("at"))
+          read_reset(number("port", 0), number("qp", 0), number("offset", 0),
+                     number("length", 8192), arguments["at"], real_number("busy_us", 100.0));
+      end
+
+      "serve": begin
+        if (parse_arguments(tokens, "port qp offset us") && required("port"))
+          serve(number("port", 0), number("qp", 0), number("offset", 32'h3000),
+                real_number("us", 200.0));
+      end
+
+      "power_fail_reads": begin
+        if (parse_arguments(tokens, "low_ns reset_us busy_us read_packets"))
+          power_fail_reads(real_number("low_ns", 30000.0), real_number("reset_us", 30.0),
+                           real_number("busy_us", 100.0), number("read_packets", 1));
       end
 
       "finish": finish_scenario();
