@@ -54,7 +54,8 @@ TB_SHORT_CASES := $(addprefix tests/cases/top_,$(addsuffix .txt, \
                   read_sizes read_race read_atomic_pair atomics atomic_flush atomic_retry \
                   failed_compares power_fail_atomic lane_reset_atomic pll_loss management \
                   read_backlog first_receive first_pll_a first_lane flush_wait_bins \
-                  flush_wait_reads))
+                  flush_wait_reads read_reset read_reset_points power_fail_reads \
+                  power_fail_pulse read_answers))
 TB_LONG_CASES  := $(addprefix tests/cases/top_long_,$(addsuffix .txt, \
                   line_rate read_write atomic_mix))
 TB_FAULT_TABLE := tests/cases/top_faults.txt
@@ -128,10 +129,13 @@ $(TB_STANDIN_BIN): $(TB_BENCH) $(TB_HEADERS) tb/top/beadwork_standin.sv
 # The stand-in has no PLL, MDIO master or flash master, so the lock-loss and
 # management scenarios run on the design only, and neither do those that
 # watch the design's resets. It counts every FLUSH with a wait of zero, so
-# the scenario that asks for high wait words does not run on it either.
+# the scenario that asks for high wait words does not run on it either. It
+# sends every response in arrival order and starts a READ response within
+# 2 us of its request, so the answers during a long READ and the lane reset
+# aimed before a READ's first packet run on the design only.
 TB_STANDIN_CASES := $(filter-out %/top_pll_loss.txt %/top_management.txt %/top_first_receive.txt \
                     %/top_first_pll_a.txt %/top_first_lane.txt %/top_power_fail_atomic.txt \
-                    %/top_flush_wait_bins.txt, \
+                    %/top_flush_wait_bins.txt %/top_read_answers.txt %/top_read_reset.txt, \
                     $(TB_SHORT_CASES))
 
 tb-standin: $(TB_STANDIN_BIN)
