@@ -40,7 +40,8 @@ File                                Content
 ``tb/top/gray_step_checker.sv``     one-step checker for a Gray-coded register
 ``tb/top/tb_gray_pkg.sv``           count of bound Gray checkers and their failures
 ``tb/top/probes.svh``               paths of the probe points and the Gray checker binds
-``tb/top/reset_checks.svh``         first access after each reset, drain backlog (section 9.2)
+``tb/top/reset_checks.svh``         first access after each reset, drain backlog (section 9.2),
+                                    resets during READ responses (section 6.6)
 ``tb/top/beadwork_standin.sv``      behavioural responder for the bench self-test (section 8)
 ``tb/top/run_scenarios.py``         runner of scenario files
 ``tb/top/traffic_digest.py``        comparison of the traffic digests of two builds (section 6.5)
@@ -270,6 +271,12 @@ settles the earlier writes of its QP in its range, and quiet at the end of
 the traffic settles the rest. After the window the model applies the
 event, invalidating the QP contexts and, for a board reset or a lock loss,
 the lane registers. Memory regions survive every reset.
+
+A lane reset made by ``read_reset`` (section 6.6) may cut the READ frame
+that the egress is building (beadwork-rnic Specification, section 13.2).
+The model then accepts one frame with a wrong ICRC, and only when it is a
+READ packet still due, has its full length, ends in zero bytes, carries
+allowed bytes before them and has its ICRC inverted.
 
 3.6 SRAM content
 ----------------
@@ -580,6 +587,15 @@ Command                Arguments                                     Action
 ``expect_flush_word``  ``port placement at_least``                   lowest word that the highest count of a
                                                                      histogram must reach
 ``retry_flush``        ``port qp``                                   the QP's latest FLUSH sent again
+``read_reset``         ``port qp offset length at busy_us``          READ on a quiet port, LANE_RESET timed
+                                                                     by ``at`` (section 6.6)
+``serve``              ``port qp offset us``                         WRITE of 1,500 bytes with AckReq, its
+                                                                     persistence FLUSH and a READ of it, all
+                                                                     answered within ``us``
+``power_fail_reads``   ``low_ns reset_us busy_us read_packets``      power fail once both ports have sent
+                                                                     READ packets, recovery (section 6.6)
+``answer_sweep``       ``port read_qp qp length kinds points bound`` long READs with probes of another QP or
+                       ``arp_bound``                                 ARP in the background (section 6.6)
 ``finish``                                                           final FLUSHes, quiet, comparison, flush
                                                                      wait statistics, verdict
 ====================== ============================================= ==========================================
@@ -697,6 +713,16 @@ Scenario                    Content
                             fill, so that their waits reach the high words
 ``top_flush_wait_reads``    flush wait words read while FLUSHes complete on both ports, then
                             duplicate FLUSHes, which are counted again
+``top_read_reset``          lane reset of each lane before the first and during the last
+                            packet of an 8 KiB READ response, then written as a 4 KiB READ
+                            arrives, each followed by ``serve``
+``top_read_reset_points``   lane reset during the first packet of an 8 KiB READ response and
+                            between its second and third packets, on both lanes
+``top_power_fail_reads``    power fail of 30 µs with READs of 1 to 5 KiB under way on both
+                            ports, recovery 30 µs after the fall, ``serve`` on both lanes
+``top_power_fail_pulse``    the same with ``power_fail_n`` low for 720 ns
+``top_read_answers``        READs of 32 KiB with an ACK, an ATOMIC ACKNOWLEDGE and an ARP
+                            reply asked for at four points of a READ packet time, both ports
 =========================== =================================================================
 
 6.4 Long runs
@@ -753,6 +779,8 @@ and no QP is refused. The cases below still depend on timing.
   simulator resumes the two processes. No scenario does so today.
 * A COMPARE SWAP that uses the pair's predicted value reads the reference
   model, which a frame delivered in the same time step may change first.
+* ``read_reset``, ``power_fail_reads`` and ``answer_sweep`` time their
+  requests and events from the frames at the transmit pins.
 
 ``make tb-traffic`` runs ``top_basic``, ``top_atomic_retry``, ``top_load``
 and ``top_lane_reset`` in the normal build and in a line coverage build made
@@ -765,6 +793,72 @@ netlist smoke scenario, so its digest is also compared with the netlist
 run's when ``TB_TRAFFIC_NETLIST`` names that run's log folder. The target
 then runs a copy of ``top_basic`` with seed 7 in the normal build and
 passes only when the comparison reports it as different.
+
+6.6 Resets and answers during READ responses
+--------------------------------------------
+
+``read_reset`` waits until every response of the port has arrived, sends a
+READ of ``length`` bytes and times the LANE_RESET write by ``at`` as
+listed below. The write lasts 6.5 µs, so it is started that long before
+the moment it must end. Nothing else may send on that port meanwhile,
+because the aim counts frame starts at TX_CTL.
+
+=========== ========================================== ============================================
+``at``      End of the LANE_RESET write                Started
+=========== ========================================== ============================================
+``before``  2 µs after the request has arrived         before the request is sent
+``arrival`` about 6.5 µs after the request has arrived when the request has arrived
+``first``   during the first packet                    when the first packet starts
+``between`` 48 ns into the 96 ns gap after packet 2    2.3 µs after packet 2 starts
+``last``    during the last packet                     when the last packet starts
+=========== ========================================== ============================================
+
+Once the handshake is over, the point where the write ended is found again
+from the frames at the transmit pins. A write that ended anywhere else
+than aimed fails the scenario, because that point was then not tested.
+``arrival`` is judged at no point and only reported.
+
+``power_fail_reads`` waits until both ports have sent ``read_packets``
+READ packets, holds ``power_fail_n`` low for ``low_ns``, reads STATUS and
+starts the LANE_RESET write of both bits ``reset_us`` after the fall, with
+the input high, as in the beadwork-rnic User Guide, section 5. The
+ordering checker's rule 3 rejects any frame that starts later than 1 µs
+after the fall until that write.
+
+``answer_sweep`` runs in the background. It sends READs of ``length``
+bytes on ``read_qp`` and, once packets 2, 11 and 20 of each have left, one
+probe each of the kinds in ``kinds``, a WRITE ONLY of 4 bytes with AckReq
+(``write``), a FETCH ADD (``fetch_add``) or an ARP request (``arp``), on
+``qp``. The kinds take turns, and with k kinds probe n is sent
+floor(n / k) × 8.85 µs / ``points`` after its packet has left, so every
+kind is sent at every point of one READ packet time. The sweep counts the
+READ packets at the transmit pins that end after the probe has arrived and
+start before its answer.
+
+The checks and their bounds are listed below. A lane whose handshake never
+ends stays paused, its stream stops, and ``serve`` reports it as not run.
+
+========================== ========== ===================================================
+Check                      Bound      Reason
+========================== ========== ===================================================
+STATUS bit 7 or 8 low      100 µs     credited retirement of 13.65 µs (beadwork-rnic
+after LANE_RESET                      Specification, section 12.2), tracker clear of
+                                      4,096 core cycles, 45.5 µs (section 7.6), and one
+                                      frame on the wire
+READ packets started after 4          three READ frames of 272 words in the 1,024-word
+the LANE_RESET write                  transmit FIFO of the MAC (beadwork-rnic Ethernet
+                                      MAC, section 4) and the frame being built
+STATUS bit 0 after the     set, clear set within 744 ns of the fall, clear once both
+pulse, and once both                  lanes were reset with the input high
+busy bits are low                     (beadwork-rnic Interface, section 4.2)
+``serve``                  200 µs     every response answered and the READ data predicted
+READ packets before an     5          the frame on the wire, two whole frames in the MAC
+ACK or ATOMIC                         transmit FIFO, the frame being built, whose first
+ACKNOWLEDGE                           part is also there, and the response staged for the
+                                      builder (beadwork-rnic Specification, section 11.1)
+READ packets before an     4          the same without the staged response, because the
+ARP reply                             egress takes ARP replies in turn with responses
+========================== ========== ===================================================
 
 7 Make Targets
 ==============
@@ -784,9 +878,11 @@ Target                   Action
                          the check of the planted faults in the statistics block
 ``tb-checker-test``      the synthetic traces of section 4.4
 ``tb-standin``           the scenarios of section 6.3 on the stand-in of section 8, except
-                         ``top_pll_loss``, ``top_management``, ``top_flush_wait_bins`` and
+                         ``top_pll_loss``, ``top_management``, ``top_flush_wait_bins``,
                          the four that watch the design's resets through its probes
-                         (section 9.2)
+                         (section 9.2), ``top_read_answers``, because the stand-in sends
+                         responses in arrival order, and ``top_read_reset``, because its
+                         READ response starts too soon for the ``before`` point
 ``tb-faults``            the planted faults of section 8.2, or a copy of the design
                          named by ``TB_FAULT_RTL_DIR``
 ``tb-early-flush``       rule 1 against a fault planted in a copy of the design (section 8.3)
@@ -996,7 +1092,25 @@ was ready at 556.7 µs, and the last six packets of the 16 KiB READ of QP 0
 left before it, from 563.4 to 607.7 µs. The beadwork-rnic Specification,
 section 11.1, says that a long READ response of one QP never holds back
 another QP. The flush wait check counts such a delay as queueing and does
-not fail on it.
+not fail on it, while ``top_read_answers`` fails on it (section 6.6).
+
+No scenario releases a READ while an earlier response of its own QP still
+waits for its placement or result. A READ waits until every write
+dispatched before it has retired (beadwork-rnic Specification, section
+10.1), which already places an earlier FLUSH of its QP and executes an
+earlier atomic, so the pins cannot set up that order, and whether the
+READ packets of another QP then pass is not checked at the top level. The
+unit cases ``queue_pending_flush`` and ``queue_read_packets`` of the
+beadwork-rnic Transport, Region Check and Responses, section 9.2, hold a
+pending FLUSH and a READ of one QP among other QPs in the response queue
+alone.
+
+``read_reset`` judges its point by the end of the LANE_RESET write at the
+SPI pins. The lane stops some core cycles later, so with ``between`` the
+stop may come after the third packet has started, and with ``before`` the
+pins cannot show whether the READ was dispatched before the stop or
+dropped. A lane whose handshake never ends takes no later point of its
+scenario, so each scenario shows only the first hang of each lane.
 
 The reference model answers a retried atomic with the current MSN, as for
 a duplicate WRITE. The beadwork-rnic Specification, section 11.2, does not
@@ -1121,6 +1235,44 @@ In ``top_flush_wait_bins`` the persistence FLUSH of port 0 was pushed after
 a wait of 48.4 µs for a response entry, and its response then waited
 another 81 µs, behind the rest of the older READ of QP 0 (section 9.3) and
 the 31 older ACKs of that QP.
+
+The scenarios of section 6.6 were run by ``make tb-short`` on the RTL of
+commit ec8f12c, eight at a time on a quiet machine, in 17 to 31 s of wall
+time each. Every one fails there, with the results below.
+
+=========================== ==================================================================
+Scenario                    Result on the RTL of commit ec8f12c
+=========================== ==================================================================
+``top_read_reset``          on each lane the ``before`` and ``last`` points pass, the
+                            handshake over 34.7 and 17.9 µs after the write. The write
+                            started as the 4 KiB READ arrives ends 0.85 µs into its first
+                            packet, READ RESPONSE FIRST and one MIDDLE packet leave, and
+                            STATUS still shows the lane busy 101.9 µs after the write
+                            (0x0000_00F8 for lane 0)
+``top_read_reset_points``   the ``first`` point on lane 0 and the ``between`` point on lane 1
+                            never end, after 3 and 4 more READ packets, so the other point of
+                            each lane is not run
+``top_power_fail_reads``    STATUS reads 0x0000_01F8 101.9 µs after the LANE_RESET write
+``top_power_fail_pulse``    the pulse of 720 ns sets the latch, and STATUS reads 0x0000_01F8
+                            101.9 µs after the LANE_RESET write
+``top_read_answers``        every ACK and ATOMIC ACKNOWLEDGE leaves behind 7 or 8 READ
+                            packets, 59.1 to 67.9 µs after its request, at all four points
+                            on both ports. The ARP reply leaves behind 4 READ packets at the
+                            first point and 5 at the others
+=========================== ==================================================================
+
+That run took 2 min 36 s for all 34 scenarios, the bench built
+beforehand, and the 29 earlier ones passed. ``make tb-standin`` passed its
+25 scenarios in 27 s, ``top_read_reset_points``, ``top_power_fail_reads``
+and ``top_power_fail_pulse`` among them. Each new check was also seen to fail on an
+input made bad on purpose. The landing check and the answer bound failed
+on the stand-in, whose READ response starts 0.3 µs after its request and
+which sends responses in arrival order. The bound on READ packets after
+the write, lowered to 3, and the cut-frame check, given a READ request
+with a flipped ICRC bit, failed in a copy of the bench. ``serve`` failed
+with a limit of 1 µs, and the latch check with a pulse of 300 ns, which
+the design rightly does not latch. The check that the latch has cleared
+once both busy bits are low was not seen to fail.
 
 The full-length runs are recorded in the Line-Rate Run Record. They were
 made by hand, one binary run per scenario, on the RTL of commit 76d0b1e
