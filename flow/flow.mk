@@ -80,11 +80,12 @@ synth:
 pnr: synth
 	$(FLOW_STAGE) --name pnr --stamp $(FLOW_DIR)/pnr.stamp \
 	  --input $(FLOW_NETLIST) $(addprefix --input ,$(FLOW_LPF)) \
-	  --input flow/place_capture.py --input flow/check_timing.py \
+	  --input flow/place_capture.py --input flow/route_capture.py --input flow/check_timing.py \
 	  --tool "nextpnr-ecp5 --version" --output $(FLOW_CONFIG) --output $(FLOW_REPORT) --output $(FLOW_ROUTED) \
 	  --timeout 3600 \
 	  "FLOW_CAPTURE=$(FLOW_CAPTURE) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) nextpnr-ecp5 -q $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
-	   --pre-place flow/place_capture.py --placer $(FLOW_PLACER) --seed $(FLOW_SEED) --threads 1 \
+	   --pre-place flow/place_capture.py --pre-route flow/route_capture.py \
+	   --placer $(FLOW_PLACER) --seed $(FLOW_SEED) --threads 1 \
 	   --textcfg $(FLOW_CONFIG) --report $(FLOW_REPORT) --detailed-timing-report --write $(FLOW_ROUTED) \
 	   -l $(FLOW_DIR)/pnr.log \
 	   && $(FLOW_PYTHON) flow/check_timing.py --log $(FLOW_DIR)/pnr.log --report $(FLOW_REPORT) \

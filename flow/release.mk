@@ -41,7 +41,7 @@ release-seed-%:
 	rm -rf $(RELEASE_DIR)/seed-$* && mkdir -p $(RELEASE_DIR)/seed-$*
 	FLOW_CAPTURE=$(FLOW_CAPTURE) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) CLOCK_DELAYS=$(RELEASE_DIR)/seed-$*/clock_delays.json \
 	  timeout 5400 nextpnr-ecp5 -q $(FLOW_DEVICE) --json $(RELEASE_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
-	  --pre-place flow/place_capture.py --post-route tools/clock_delays.py \
+	  --pre-place flow/place_capture.py --pre-route flow/route_capture.py --post-route tools/clock_delays.py \
 	  --placer $(FLOW_PLACER) --seed $* --threads 1 \
 	  --textcfg $(RELEASE_DIR)/seed-$*/$(FLOW_TOP).config --write $(RELEASE_DIR)/seed-$*/routed.json \
 	  --report $(RELEASE_DIR)/seed-$*/pnr_report.json --detailed-timing-report \
