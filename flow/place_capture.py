@@ -6,11 +6,13 @@
 # to a flop, so unless it is bound the placer may put a capture flop anywhere
 # and the read budget would move from one run to the next.
 
+import heapq
 import os
 
 CAPTURE_CLOCK = "$glbnet$sram_capture_clk"
 FIRST_COLUMN  = 2      # logic column beside the left I/O column
 LAST_COLUMN   = 124    # logic column beside the right I/O column
+SEARCH_LIMIT  = 1000   # ps
 
 # -----------------------------------------------------------------------------
 # Find each capture flop and its pad
@@ -41,27 +43,72 @@ if not captures:
 # -----------------------------------------------------------------------------
 # One flop beside each pad
 # -----------------------------------------------------------------------------
-# Each flop is bound to the first logic column of its pad row, in the slice
-# that matches the pad's letter. Small regions made the static placer's
-# strict legalisation loop without end on some seeds, and a bound flop is
-# not legalised at all.
-bound = set()
+# The pad's fabric input reaches some flop inputs far sooner than others. A
+# pad of letter A or C is fastest to the M1 input of any slice, and B and D
+# reach only one M input quickly, in a tile that depends on the letter and
+# the edge. Each flop is therefore bound to the free flop that its pad
+# reaches first, among the two logic columns beside the pad and the rows
+# around it. Pads with the slowest best site choose first. Small regions
+# made the static placer's strict legalisation loop without end on some
+# seeds, and a bound flop is not legalised at all.
+def arrivals(source):
+    arrival = {source: 0}
+    queue = [(0, 0, source)]
+    order = 0
+    while queue:
+        delay, _, wire = heapq.heappop(queue)
+        if delay > arrival[wire]:
+            continue
+        if delay > SEARCH_LIMIT:
+            break
+        for pip in ctx.getPipsDownhill(wire):
+            following = ctx.getPipDstWire(pip)
+            total = delay + ctx.getPipDelay(pip).maxDelay()
+            if total < arrival.get(following, total + 1):
+                arrival[following] = total
+                order += 1
+                heapq.heappush(queue, (total, order, following))
+    return arrival
+
+choices = []
 for flop, pad, bel in captures:
     column, row = (int(part[1:]) for part in bel.split("/")[:2])
-    letter = bel.split("/")[2][-1]
     if column == 0:
-        logic_column = FIRST_COLUMN
+        columns = (FIRST_COLUMN, FIRST_COLUMN + 1)
     elif column == 126:
-        logic_column = LAST_COLUMN
+        columns = (LAST_COLUMN, LAST_COLUMN - 1)
     else:
         raise RuntimeError(f"capture pad {pad} at {bel} is not on a side edge")
-    target = f"X{logic_column}/Y{row}/SLICE{letter}.FF0"
-    if target in bound:
-        raise RuntimeError(f"capture flops {flop} and another share {target}")
-    bound.add(target)
-    ctx.cells[flop].setAttr("BEL", target)
 
-print(f"place_capture: {len(captures)} capture flops bound beside their pads")
+    arrival = arrivals(ctx.getBelPinWire(bel, "O"))
+    sites = []
+    for logic_column in columns:
+        for logic_row in range(row - 1, row + 4):
+            for letter in "ABCD":
+                for half in (0, 1):
+                    site = f"X{logic_column}/Y{logic_row}/SLICE{letter}.FF{half}"
+                    try:
+                        wire = ctx.getBelPinWire(site, "M")
+                    except AssertionError:
+                        continue
+                    if wire in arrival:
+                        sites.append((arrival[wire], site))
+    if not sites:
+        raise RuntimeError(f"no flop within {SEARCH_LIMIT} ps of capture pad {pad} at {bel}")
+    choices.append((flop, pad, sorted(sites)))
+
+bound = {}
+for flop, pad, sites in sorted(choices, key=lambda choice: (-choice[2][0][0], choice[0])):
+    free = [(delay, site) for delay, site in sites if site not in bound and ctx.checkBelAvail(site)]
+    if not free:
+        raise RuntimeError(f"no free flop site for capture pad {pad}")
+    delay, site = free[0]
+    bound[site] = delay
+    ctx.cells[flop].setAttr("BEL", site)
+
+if bound:
+    print(f"place_capture: {len(bound)} capture flops bound beside their pads, "
+          f"{min(bound.values()) / 1000:.3f} to {max(bound.values()) / 1000:.3f} ns unloaded")
 
 # -----------------------------------------------------------------------------
 # Lane halves

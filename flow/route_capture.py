@@ -79,15 +79,23 @@ def fastest_path(source, sink):
 # -----------------------------------------------------------------------------
 # Bind and lock each route
 # -----------------------------------------------------------------------------
-# The routes are laid in flop name order, before any other net is routed, so
-# that a pad gets the same route on every seed. The router never rips up a
-# wire bound above STRENGTH_STRONG.
-fixed = []
-for flop, port, net in sorted(captures, key=lambda capture: capture[0]):
+# Routes are laid before any other net is routed, so that a pad gets the same
+# route on every seed. Two pads can want the same wire, so the pad whose
+# fastest free route is slowest goes first. The router never rips up a wire
+# bound above STRENGTH_STRONG.
+ends = []
+for flop, port, net in captures:
     if len(net.users) != 1:
         raise RuntimeError(f"capture net {net.name} has {len(net.users)} users, one expected")
     source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
     sink = ctx.getBelPinWire(ctx.cells[flop].bel, port)
+    alone, _ = fastest_path(source, sink)
+    if alone is None:
+        raise RuntimeError(f"no route within {SEARCH_LIMIT} ps from {source} to {sink} for {net.name}")
+    ends.append((-alone, flop, net, source, sink))
+
+fixed = []
+for _, flop, net, source, sink in sorted(ends, key=lambda end: end[:2]):
     delay, pips = fastest_path(source, sink)
     if pips is None:
         raise RuntimeError(f"no free route within {SEARCH_LIMIT} ps from {source} to {sink} for {net.name}")
