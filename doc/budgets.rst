@@ -160,19 +160,22 @@ Clock high-time margin, 3.33 − 0.20 − 2.00           1.13 ns   D
 
 Read data is captured in fabric flops on ``sram_capture_clk``, because the
 I/O cell of a DQ pin is already clocked by ``sram_clk``. Before placement
-each capture flop is bound to the logic column beside its pad (column 2 on
-the left edge, column 124 on the right), in the pad's row and in the slice
-of the pad's letter. Parity is not checked on reads, so the ninth bit of
-each byte lane has no capture flop, and 64 of the 72 DQ inputs are read.
+each capture flop is bound to the free flop that its pad reaches with the
+least delay, in the two logic columns beside the pad, and before routing the
+fastest path from the pad to that flop is locked. Each pad then has the
+same route on every seed (beadwork-rnic Floorplan, section 2). Parity is
+not checked on reads, so the ninth bit of each byte lane has no capture
+flop, and 64 of the 72 DQ inputs are read.
 Times below run from the ``sram_clk`` edge at the I/O cells that, through
 the inverted SRAM clock, launches one word of read data.
 
 The pad-to-flop figures are not taken from the skeleton image like the
 other routed figures. They are the shortest and the longest route of the 64
 read inputs on all four seeds of the release place and route of commit
-4ee6636 (``make release-pnr``). nextpnr does not time a path from a pad, so
-the release flow reads this delay for every read input of every seed and
-fails when one lies outside the two figures of the row.
+4ee6636 (``make release-pnr``), which bound every flop in the slice of its
+pad's letter and left the routes to the router. nextpnr does not time a
+path from a pad, so the release flow reads this delay for every read input
+of every seed and fails when one lies outside the two figures of the row.
 
 The two ends of the data valid window at the capture flops are as follows.
 
