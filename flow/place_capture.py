@@ -43,14 +43,10 @@ if not captures:
 # -----------------------------------------------------------------------------
 # One flop beside each pad
 # -----------------------------------------------------------------------------
-# The pad's fabric input reaches some flop inputs far sooner than others. A
-# pad of letter A or C is fastest to the M1 input of any slice, and B and D
-# reach only one M input quickly, in a tile that depends on the letter and
-# the edge. Each flop is therefore bound to the free flop that its pad
-# reaches first, among the two logic columns beside the pad and the rows
-# around it. Pads with the slowest best site choose first. Small regions
-# made the static placer's strict legalisation loop without end on some
-# seeds, and a bound flop is not legalised at all.
+# Bind each flop to the free site that its pad reaches first, because a pad
+# reaches a few M inputs far sooner than the rest. The slowest pads choose
+# first. Regions are not used, because small regions made the static
+# placer's strict legalisation loop without end on some seeds.
 def arrivals(source):
     arrival = {source: 0}
     queue = [(0, 0, source)]
