@@ -171,11 +171,11 @@ the inverted SRAM clock, launches one word of read data.
 
 The pad-to-flop figures are not taken from the skeleton image like the
 other routed figures. They are the shortest and the longest route of the 64
-read inputs on all four seeds of the release place and route of commit
-4ee6636 (``make release-pnr``), which bound every flop in the slice of its
-pad's letter and left the routes to the router. nextpnr does not time a
-path from a pad, so the release flow reads this delay for every read input
-of every seed and fails when one lies outside the two figures of the row.
+read inputs on the four seeds of run L (``make release-pnr``, recorded with
+the complete design's runs), whose routes were locked as above. nextpnr does
+not time a path from a pad, so the release flow reads this delay for every
+read input of every seed and fails when one lies outside the two figures of
+the row.
 
 The two ends of the data valid window at the capture flops are as follows.
 
@@ -190,50 +190,40 @@ Following period (next word)                         6.67 ns                 D
 SRAM tKQX, min and tKQ, max                          1.30 ns     3.00 ns     A
 Board, data to the FPGA                              0.70 ns     0.90 ns     A
 Input buffer                                         0.50 ns     1.00 ns     A
-Pad to capture flop, routed, 4ee6636 seeds 1 to 4    0.40 ns     1.16 ns     R
-Total                                                15.10 ns    13.29 ns    D
+Pad to capture flop, routed, run L seeds 1 to 4      0.39 ns     0.73 ns     R
+Total                                                15.09 ns    12.86 ns    D
 ==================================================== =========== =========== ======
 
-The routed figures of that run are listed below, over the 32 read inputs of
-each channel.
+Every seed of run L routed the same delays, 0.396 to 0.721 ns on
+``sram0_dq`` and 0.397 to 0.722 ns on ``sram1_dq``. The shortest is
+rounded down and the longest up to the figures of the row. Before the
+routes were locked, the same netlist routed up to 1.270 ns (run I), and
+the release 1.1 design up to 1.153 ns.
 
-====== ======================= =======================
-Seed   ``sram0_dq``            ``sram1_dq``
-====== ======================= =======================
-1      0.401 to 1.071 ns       0.404 to 1.153 ns
-2      0.401 to 0.950 ns       0.404 to 0.925 ns
-3      0.401 to 1.071 ns       0.404 to 1.064 ns
-4      0.401 to 1.098 ns       0.404 to 1.074 ns
-====== ======================= =======================
-
-The longest route, 1.153 ns on ``sram1_dq[22]`` of seed 1, is rounded up
-to 1.16 ns. The shortest, 0.401 ns, keeps the earliest figure of 0.40 ns
-with 1 ps to spare, so a route shorter than that fails the check as well.
-
-The word is valid at the flops from 13.29 ns to 15.10 ns, a window of
-1.81 ns centred at 14.20 ns, which is two periods plus 0.86 ns. The capture
-clock is set 5/8 of a VCO period (0.83 ns, 45°) after ``sram_clk``, the
-FPHASE step nearest the centre. Its edge may move by ±0.3 ns of skew and
-±0.1 ns of jitter.
+The word is valid at the flops from 12.86 ns to 15.09 ns, a window of
+2.23 ns centred at 13.98 ns, which is two periods plus 0.64 ns. The capture
+clock is set 5/8 of a VCO period (0.83 ns, 45°) after ``sram_clk``. Its
+edge may move by ±0.3 ns of skew and ±0.1 ns of jitter.
 
 The margins for the chosen phase and its two neighbours are as follows.
 
 ========== =========== ============================== ============================== ======
 FPHASE     Phase       Setup margin                   Hold margin                    Source
 ========== =========== ============================== ============================== ======
-4          0.67 ns     14.00 − 0.40 − 0.10 − 13.29 =  15.10 − 14.00 − 0.40 − 0.10 =  D
-                       0.21 ns                        0.60 ns
-5          0.83 ns     14.17 − 0.50 − 13.29 =         15.10 − 14.17 − 0.50 =         D
-                       0.38 ns                        0.43 ns
-6          1.00 ns     14.33 − 0.50 − 13.29 =         15.10 − 14.33 − 0.50 =         D
-                       0.54 ns                        0.27 ns
+4          0.67 ns     14.00 − 0.50 − 12.86 =         15.09 − 14.00 − 0.50 =         D
+                       0.64 ns                        0.59 ns
+5          0.83 ns     14.17 − 0.50 − 12.86 =         15.09 − 14.17 − 0.50 =         D
+                       0.81 ns                        0.42 ns
+6          1.00 ns     14.33 − 0.50 − 12.86 =         15.09 − 14.33 − 0.50 =         D
+                       0.97 ns                        0.26 ns
 ========== =========== ============================== ============================== ======
 
-FPHASE 5 leaves the largest smallest margin, 0.38 ns on setup. Against the
-earlier figure of 0.94 ns, read on the skeleton image while the capture
-flops were held in small regions, the longer routes of the design take
-0.22 ns of the setup margin. A slower SRAM grade (a larger tKQ) would
-consume the rest first.
+The design uses FPHASE 5, which leaves 0.81 ns of setup and 0.42 ns of
+hold margin. With the shorter locked routes FPHASE 4 would now leave the
+larger smallest margin, 0.59 ns on hold, but the phase was chosen with the
+longer routes and was not changed, because that changes the PLL setting
+and the bound of the capture-to-``sram_clk`` path below. A slower SRAM
+grade (a larger tKQ) would consume the setup margin first.
 
 A captured word is passed to ``sram_clk`` at the next ``sram_clk`` edge,
 6.67 − 0.83 = 5.83 ns after the capture edge. Less 0.3 ns of skew, 0.1 ns

@@ -14,8 +14,9 @@ derived. DR-14 to DR-19 are the counterexamples of the protocol models that
 are not already covered by an earlier row, DR-20 to DR-22 were found by the
 top-level testbench on the integrated design, DR-23 and DR-24 by the unit
 benches of READ, DR-25 by the review of the READ job queue, DR-26 by the
-top-level check of the first access after each reset, and DR-27 by the
-top-level check of the flush wait histograms. The table gives the fix now in
+top-level check of the first access after each reset, DR-27 by the
+top-level check of the flush wait histograms, and DR-28 by top-level
+simulations of lane resets and power fails during READ responses. The table gives the fix now in
 the design, or the reason there is none, and the test or run that covers the
 case.
 
@@ -172,11 +173,12 @@ DR-22 Three 1 KiB READ responses sit complete in the high     The MAC discards e
       sets. They start on the wire 7.0, 15.8 and              level reaches the transmit clock, and
       21.8 µs after the pin, so the port still                completes only the frame in progress.
       answers after 20 µs.
-DR-23 A READ packet of QP A is presented while an    low      None yet. The wait ends when the earlier Not yet covered.
-      earlier response of QP A still waits. READ              response of QP A leaves, which the
-      packets of other QPs wait behind it, because            retirement that released the READ
-      the read engine presents packets in fetch               bounds.
-      order.
+DR-23 A READ packet of QP A is presented while an    low      The read engine fetches a READ only      make read-test (response_head). make
+      earlier response of QP A still waits. READ              while its response entry is the oldest   transport-test (response_head checked
+      packets of other QPs wait behind it, because            of its QP (response_head), so a          against the model). Not reached at the
+      the read engine presents packets in fetch               presented packet can always be taken at  top level, because a READ is released
+      order.                                                  once.                                    only once every earlier write has
+                                                                                                       retired.
 DR-24 Four READs of 1 MiB fill the read engine's job medium   A job queue of 32 entries in the lane    make tb-long (top_long_read_write,
       list. The sequencer takes no request until the          takes the READs behind the job list, so  where runs of 1 KiB READs at line rate
       first has fetched its last packet, about 8 ms,          the sequencer goes on with WRITEs. Every filled the list and the ingress dropped
@@ -204,12 +206,25 @@ DR-26 PLL A loses lock in mid-traffic. Its outputs   medium   The SRAM end's ali
       SRAM end is in reset, against the rules that            reset.
       no port accepts a transfer in reset and that
       an SRAM reset fails both lanes at once.
-DR-27 A READ of 16 KiB on QP 0 is sending while the  medium   None yet. The arbitration would have to  make tb-short (top_flush_wait_bins.txt,
-      FLUSH response of QP 1 becomes ready. The               let a younger ready entry of another QP  port 0, FLUSH response ready at
-      response queue sends the oldest ready entry,            pass a READ entry between its packets,   556.7 µs, READ packets of QP 0 from
-      and the READ entry stays ready while the read           on the core clock's tightest paths.      563.4 to 607.7 µs first). The check
-      engine presents its packets, so six more READ                                                    does not fail on it.
-      packets leave before the FLUSH response,
-      against the rule that a long READ response of
-      one QP never holds back another QP.
+DR-27 A READ of 16 KiB on QP 0 is sending while the  medium   A READ entry is eligible only while no   make tb-short (top_read_answers, WRITE,
+      FLUSH response of QP 1 becomes ready. The               other kind of entry is sendable,         FETCH ADD and ARP probes at four points
+      response queue sends the oldest ready entry,            registered a cycle earlier, it arrives   of a READ packet time on both ports,
+      and the READ entry stays ready while the read           again after each packet but its last,    which failed before the fix with 7 or 8
+      engine presents its packets, so six more READ           and the queue chooses only while the     READ packets ahead of every answer).
+      packets leave before the FLUSH response,                egress stage is empty. The egress        make transport-new-test
+      against the rule that a long READ response of           builder starts a frame only when the     (queue_read_priority, queue_read_turns).
+      one QP never holds back another QP.                     whole of it fits in the transmit FIFO.   make roce-test (no frame started without
+                                                              An answer waits for at most the frames   room).
+                                                              in that FIFO, the frame being built and
+                                                              one staged response.
+DR-28 A READ of 4 KiB is sending on lane 0 when      high     The read engine streams a packet only    make tb-short (top_read_reset,
+      LANE_RESET = 1 is written, or the power-fail            after the egress builder has started its top_read_reset_points,
+      latch sets while READs are sending on both              frame (read_frame_start). Under a stop   top_power_fail_reads,
+      lanes. The egress stage holds a READ packet             it discards every packet whose frame has top_power_fail_pulse, which failed
+      that the response queue has taken, the stopped          not started, those waiting in the egress before the fix with the lanes busy 100
+      egress never starts its frame, and the read             stage included. The sequencer, the       µs after the write). make read-test
+      engine streams its payload into its buffer and          channel and the response queue were read (stop_staged, power_fail_staged,
+      waits. read_idle stays low, so the handshake            for the same wait on the egress and have stop_frame_start,
+      never ends, STATUS shows the lane busy and the          none.                                    stop_frame_start_same_cycle).
+      power-fail recovery never clears the latch.
 ===== ============================================== ======== ======================================== ========================================

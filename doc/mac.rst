@@ -51,6 +51,7 @@ Port                    Dir Clock   Meaning
 ``tx_beat``             in  ``clk`` frame beat to send
 ``tx_valid``            in  ``clk`` ``tx_beat`` present
 ``tx_ready``            out ``clk`` MAC takes ``tx_beat``
+``tx_frame_room``       out ``clk`` transmit FIFO has room for a frame of 1,518 bytes
 ``rx_clock_active``     out ``clk`` receive clock present and stable
 ``count_rx_good``       out ``clk`` pulse, good frame delivered
 ``count_rx_fcs_error``  out ``clk`` pulse, frame dropped for its FCS
@@ -149,7 +150,10 @@ The core writes a frame into the transmit FIFO one beat per cycle while
 ``tx_ready`` is high. The last beat commits the frame and pushes its length
 into a length FIFO that crosses to ``tx_clk``. The transmitter starts a frame
 only when its length has arrived, so a frame is complete in the FIFO before
-its first byte is sent.
+its first byte is sent. ``tx_frame_room`` is registered from the same fill
+count as ``tx_ready`` and is high while at least 380 of the 1,024 words are
+free, less the word of reserve, so the egress builder starts a frame only
+when the whole of it fits.
 
 The transmitter sends seven preamble bytes, the SFD, the frame data, zero
 padding up to 60 bytes, and the FCS. It then holds TX_EN low for at least 12

@@ -86,6 +86,7 @@ Port                   Dir Width        Meaning
 ``frame_beat``         out frame_beat_t beat to the MAC transmitter
 ``frame_valid``        out 1            beat present
 ``frame_ready``        in  1            beat taken when high with ``frame_valid``
+``frame_room``         in  1            the MAC's transmit FIFO has room for a whole frame
 ``read_payload_data``  in  32           READ payload word, first byte in bits 31:24
 ``read_payload_valid`` in  1            payload word present
 ``read_payload_ready`` out 1            payload word taken when high with ``read_payload_valid``
@@ -397,8 +398,12 @@ in the same cycle, and ``read_payload_valid`` must not depend on
 4.4 Arbitration and timing
 --------------------------
 
-The builder takes a new input only when the previous frame has left. When a
-response and an ARP reply both wait, they are taken in turn. The first beat
+The builder takes a new input only when the previous frame has left and
+``frame_room`` is high. When a response and an ARP reply both wait, they
+are taken in turn. Because a frame starts only when the whole of it fits in
+the MAC's transmit FIFO, a response or ARP reply that turns ready waits for
+at most the frames already queued there and the one being built
+(beadwork-rnic Specification, section 11.1). The first beat
 of a frame is valid four cycles after its input is taken, and three idle
 cycles separate frames when ``frame_ready`` stays high. A beat stays on the
 stream unchanged until it is taken. With ``frame_ready`` always high the test

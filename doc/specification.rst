@@ -523,10 +523,11 @@ Responses of one QP leave in PSN order. Responses of different QPs may leave
 in any order, and the egress interleaves them at packet boundaries, so a
 long READ response of one QP never holds back another QP. An ACK, NAK or
 ATOMIC ACKNOWLEDGE waits only for the earlier responses of its own QP.
-Once it is ready, a response that is not a READ packet waits only for the
-frames already in the port's transmit FIFO, the frame being built and one
-response staged for the builder, which with READ packets of 1,024 bytes is
-at most five READ packets of other QPs. READ responses of different QPs
+A frame is started only when the whole of it fits in the port's transmit
+FIFO. Once it is ready, a response that is not a READ packet waits only for
+the frames already in that FIFO, the frame being built and one response
+staged for the builder, which with READ packets of 1,024 bytes is at most
+five READ packets of other QPs, and an ARP reply at most four. READ responses of different QPs
 take turns, one packet each. A
 queued ACK may be merged into a later ACK of the same QP that has not been
 sent, because an ACK acknowledges every earlier packet. An ACK is never

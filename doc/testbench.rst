@@ -1112,9 +1112,9 @@ pins cannot show whether the READ was dispatched before the stop or
 dropped. A lane whose handshake never ends takes no later point of its
 scenario, so each scenario shows only the first hang of each lane.
 
-The reference model answers a retried atomic with the current MSN, as for
-a duplicate WRITE. The beadwork-rnic Specification, section 11.2, does not
-name the MSN of that answer. A FETCH ADD result is not chosen by the bench,
+The reference model answers a retried atomic with the current MSN, as
+the beadwork-rnic Specification, section 11.2, gives for every answered
+duplicate. A FETCH ADD result is not chosen by the bench,
 so its bytes are kept apart from earlier outstanding values only by the
 checker's report of section 4.2.
 
@@ -1261,7 +1261,13 @@ Scenario                    Result on the RTL of commit ec8f12c
                             first point and 5 at the others
 =========================== ==================================================================
 
-That run took 2 min 36 s for all 34 scenarios, the bench built
+On the RTL that holds READ entries back in the response queue, streams a
+READ packet only from its frame start and starts a frame only with room for
+the whole of it in the MAC's transmit FIFO, the five scenarios pass, run
+by hand with ``tb/top/run_scenarios.py`` on the bench of that RTL. In
+``top_read_answers`` the answers left behind 3 to 5 READ packets, ACKs and
+ATOMIC ACKNOWLEDGEs behind 4 or 5 and ARP replies behind 3 or 4. The run
+on commit ec8f12c took 2 min 36 s for all 34 scenarios, the bench built
 beforehand, and the 29 earlier ones passed. ``make tb-standin`` passed its
 25 scenarios in 27 s, ``top_read_reset_points``, ``top_power_fail_reads``
 and ``top_power_fail_pulse`` among them. Each new check was also seen to fail on an

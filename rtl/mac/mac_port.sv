@@ -35,6 +35,7 @@ module mac_port
   input  frame_beat_t tx_beat,
   input  logic        tx_valid,
   output logic        tx_ready,
+  output logic        tx_frame_room,
 
   output logic        rx_clock_active,
   output logic        count_rx_good,
@@ -204,6 +205,7 @@ module mac_port
     .beat           (tx_beat),
     .beat_valid     (tx_valid),
     .beat_ready     (tx_ready),
+    .frame_room     (tx_frame_room),
     .read_clk       (tx_clk),
     .read_rst       (tx_read_rst),
     .frame_length   (tx_frame_length),

@@ -18,6 +18,7 @@ module mac_tx_fifo
   input  frame_beat_t beat,
   input  logic        beat_valid,
   output logic        beat_ready,
+  output logic        frame_room,
 
   // Transmit clock
   input  logic        read_clk,
@@ -109,6 +110,15 @@ module mac_tx_fifo
   always_ff @(posedge clk or posedge write_rst)
     if (write_rst) space <= 1'b0;
     else           space <= words_used < (ADDR_BITS + 1)'(DEPTH_WORDS - 1);
+
+  // Room for a whole frame of the largest size, with the same reserve. The
+  // builder starts a frame only with this room, so a frame waits behind at
+  // most the frames already queued and the one being built.
+  localparam int FRAME_WORDS = (MAX_FRAME_BYTES + 3) / 4;
+
+  always_ff @(posedge clk or posedge write_rst)
+    if (write_rst) frame_room <= 1'b0;
+    else           frame_room <= words_used < (ADDR_BITS + 1)'(DEPTH_WORDS - FRAME_WORDS);
 
   // The tail of a frame whose head was lost in a reset, or of an oversize
   // frame, is taken and dropped.

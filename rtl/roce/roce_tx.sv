@@ -28,6 +28,7 @@ module roce_tx
   output frame_beat_t  frame_beat,
   output logic         frame_valid,
   input  logic         frame_ready,
+  input  logic         frame_room,
 
   input  logic [31:0]  read_payload_data,
   input  logic         read_payload_valid,
@@ -138,9 +139,11 @@ module roce_tx
   logic arp_take;
   logic buildable;
 
-  // ARP and responses take turns when both wait
-  assign response_ready = idle && !rst && !(arp_valid && prefer_arp);
-  assign arp_ready      = idle && !rst && !(response_valid && !prefer_arp);
+  // ARP and responses take turns when both wait. A frame starts only while
+  // the MAC's transmit FIFO has room for a whole frame, so no frame is built
+  // far ahead of the wire in front of one that turns ready later.
+  assign response_ready = idle && frame_room && !rst && !(arp_valid && prefer_arp);
+  assign arp_ready      = idle && frame_room && !rst && !(response_valid && !prefer_arp);
   assign response_take  = response_valid && response_ready;
   assign arp_take       = arp_valid && arp_ready;
 

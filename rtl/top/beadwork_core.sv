@@ -92,6 +92,7 @@ module beadwork_core
     frame_beat_t tx_beat;
     logic        tx_valid;
     logic        tx_ready;
+    logic        tx_frame_room;
     logic        power_fail_transmit;
 
     // The transmitter takes the latch from a register of its own, loaded in
@@ -125,6 +126,7 @@ module beadwork_core
       .tx_beat             (tx_beat),
       .tx_valid            (tx_valid),
       .tx_ready            (tx_ready),
+      .tx_frame_room       (tx_frame_room),
       .rx_clock_active     (rx_clock_active[port]),
       .count_rx_good       (statistics_event[port][0]),
       .count_rx_fcs_error  (statistics_event[port][1]),
@@ -162,6 +164,7 @@ module beadwork_core
       .tx_beat                 (tx_beat),
       .tx_valid                (tx_valid),
       .tx_ready                (tx_ready),
+      .tx_frame_room           (tx_frame_room),
       .sram_address            (sram_address[port]),
       .sram_byte_write_n       (sram_byte_write_n[port]),
       .sram_chip_enable_n      (sram_chip_enable_n[port]),

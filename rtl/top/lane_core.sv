@@ -17,6 +17,7 @@ module lane_core
   output frame_beat_t               tx_beat,
   output logic                      tx_valid,
   input  logic                      tx_ready,
+  input  logic                      tx_frame_room,
 
   // SRAM channel, single rate
   output logic [20:0]               sram_address,
@@ -688,6 +689,7 @@ module lane_core
     .frame_beat        (tx_beat),
     .frame_valid       (tx_valid),
     .frame_ready       (tx_ready),
+    .frame_room        (tx_frame_room),
     .local_mac         (local_mac),
     .local_ip          (local_ip),
     .count_tx_arp      (count_tx_arp)

@@ -52,6 +52,7 @@ module mac_port_tb;
   frame_beat_t tx_beat     = '0;
   logic        tx_valid    = 1'b0;
   logic        tx_ready;
+  logic        tx_frame_room;
   logic        rx_clock_active;
   logic        count_rx_good;
   logic        count_rx_fcs_error;

@@ -27,6 +27,7 @@ module roce_tx_read_tb;
   frame_beat_t frame_beat;
   logic        frame_valid;
   logic        frame_ready = 1'b0;
+  logic        frame_room  = 1'b1;
   logic [31:0] read_payload_data = '0;
   logic        payload_presented = 1'b0;
   logic        read_payload_valid;

@@ -48,6 +48,7 @@ module roce_tx_tb;
   frame_beat_t frame_beat;
   logic        frame_valid;
   logic        frame_ready = 1'b0;
+  logic        frame_room  = 1'b1;
   logic [31:0] read_payload_data = '0;
   logic        read_payload_valid = 1'b0;
   logic        read_payload_ready;
@@ -77,6 +78,7 @@ module roce_tx_tb;
   tx_case expected_arps[$];
   string  grants[$];
   int     ready_percent = 100;
+  int     room_percent  = 100;
   int     gap_percent   = 0;
   bit     dumping       = 1'b0;
   int     dump_file     = 0;
@@ -109,6 +111,8 @@ module roce_tx_tb;
     end else begin
       if (held && !(frame_valid && frame_beat == held_beat))
         check(1'b0, "beat changed or withdrawn before it was taken");
+      if (((response_valid && response_ready) || (arp_valid && arp_ready)) && !frame_room)
+        check(1'b0, "frame started without room in the transmit FIFO");
       held      = frame_valid && !frame_ready;
       held_beat = frame_beat;
       if (frame_valid && frame_ready) begin
@@ -138,6 +142,7 @@ module roce_tx_tb;
       end
     end
     frame_ready <= $urandom_range(99) < ready_percent;
+    frame_room  <= $urandom_range(99) < room_percent;
   end
 
   // --------------------------------------------------------------------------
@@ -384,6 +389,7 @@ module roce_tx_tb;
     payload_taken   = 0;
     gap_percent     = 30;
     ready_percent   = 70;
+    room_percent    = 70;
     payload_percent = 50;
     drive_list(mixed);
     wait_quiet("reads irregular");
@@ -397,6 +403,7 @@ module roce_tx_tb;
     foreach (mixed[i]) beats += (mixed[i].length + 3) / 4;
     gap_percent     = 0;
     ready_percent   = 100;
+    room_percent    = 100;
     payload_percent = 100;
     repeat (4) step();
     start = cycle;
@@ -523,6 +530,7 @@ module roce_tx_tb;
     dumping       = 1'b1;
     gap_percent   = 30;
     ready_percent = 70;
+    room_percent  = 70;
     fork
       drive_responses(1'b0, 1'b0);
       drive_arps();
@@ -536,6 +544,7 @@ module roce_tx_tb;
     // Both sources waiting all the time take turns
     gap_percent   = 0;
     ready_percent = 100;
+    room_percent  = 100;
     grants.delete();
     fork
       drive_responses(1'b1, 1'b0);
