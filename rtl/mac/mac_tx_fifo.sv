@@ -117,7 +117,7 @@ module mac_tx_fifo
   localparam int FRAME_WORDS = (MAX_FRAME_BYTES + 3) / 4;
 
   always_ff @(posedge clk or posedge write_rst)
-    if (write_rst) frame_room <= 1'b0;
+    if (write_rst) frame_room <= 1'b1;
     else           frame_room <= words_used < (ADDR_BITS + 1)'(DEPTH_WORDS - FRAME_WORDS);
 
   // The tail of a frame whose head was lost in a reset, or of an oversize
