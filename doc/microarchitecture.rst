@@ -215,7 +215,10 @@ its QP's chain is updated, in the cycle after the take, and no new choice
 is made in that cycle. ``roce_tx`` builds the
 frame, asking the transport for the QP's ``remote_t``. A register stage with
 a skid entry sits between the queue and the egress builder, and the queue
-chooses only while it is empty. A staged response is held back while the
+chooses only while it is empty. The builder starts a frame only while the
+MAC's transmit FIFO has room for a whole frame (``tx_frame_room``), so a
+response that turns ready waits for at most the frames already queued, the
+one being built and the staged one. A staged response is held back while the
 power-fail latch is set or the lane is stopped, and the lane clear discards
 it. A READ response frame that is being
 built when the lane clear comes is finished with zero payload words and an

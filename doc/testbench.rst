@@ -1083,16 +1083,10 @@ Any write dispatched after an event has an outcome that is checked only as
 old or new, byte by byte. An atomic on a pair that an event left open has
 an unchecked result, and the pair is unchecked until a WRITE covers it.
 
-The response queue sends the oldest ready entry first, and a READ entry
-is older than every entry pushed after its request, so while the read
-engine keeps presenting its packets a long READ response holds back the
-ready responses of other QPs until its last packet. In
-``top_flush_wait_bins`` the persistence FLUSH response of QP 1 on port 0
-was ready at 556.7 µs, and the last six packets of the 16 KiB READ of QP 0
-left before it, from 563.4 to 607.7 µs. The beadwork-rnic Specification,
-section 11.1, says that a long READ response of one QP never holds back
-another QP. The flush wait check counts such a delay as queueing and does
-not fail on it, while ``top_read_answers`` fails on it (section 6.6).
+The flush wait check counts a response's wait behind frames of other QPs
+as queueing and does not fail on it. The bound of section 11.1 of the
+beadwork-rnic Specification on that wait is checked by
+``top_read_answers`` (section 6.6) alone.
 
 No scenario releases a READ while an earlier response of its own QP still
 waits for its placement or result. A READ waits until every write
@@ -1233,8 +1227,9 @@ were each answered and counted again.
 
 In ``top_flush_wait_bins`` the persistence FLUSH of port 0 was pushed after
 a wait of 48.4 µs for a response entry, and its response then waited
-another 81 µs, behind the rest of the older READ of QP 0 (section 9.3) and
-the 31 older ACKs of that QP.
+another 81 µs, behind the rest of the older READ of QP 0 and the 31 older
+ACKs of that QP. That run was on the response queue of release 1.1, which
+sent the oldest ready entry first.
 
 The scenarios of section 6.6 were run by ``make tb-short`` on the RTL of
 commit ec8f12c, eight at a time on a quiet machine, in 17 to 31 s of wall

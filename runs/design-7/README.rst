@@ -115,4 +115,4 @@ every seed, and both met all four.
 Hold, crossings and packing were not run on runs J to L, and no bar other
 than place and route was run on any of them. The release run repeats every
 bar on the release commit, whose RTL adds the transmit room flag after run
-L. The placement picture of release 1.2 is in runs/release.
+L. The placement picture of release 1.2 is in the Release Flow Runs record.
