@@ -212,8 +212,8 @@ DR-27 A READ of 16 KiB on QP 0 is sending while the  medium   A READ entry is el
       and the READ entry stays ready while the read           again after each packet but its last,    which failed before the fix with 7 or 8
       engine presents its packets, so six more READ           and the queue chooses only while the     READ packets ahead of every answer).
       packets leave before the FLUSH response,                egress stage is empty. The egress        make transport-new-test
-      against the rule that a long READ response of           builder starts a frame only when the     (queue_read_priority, queue_read_turns).
-      one QP never holds back another QP.                     whole of it fits in the transmit FIFO.   make roce-test (no frame started without
+      against the bound on the wait of a response             builder starts a frame only when the     (queue_read_priority, queue_read_turns).
+      behind other QPs.                                       whole of it fits in the transmit FIFO.   make roce-test (no frame started without
                                                               An answer waits for at most the frames   room).
                                                               in that FIFO, the frame being built and
                                                               one staged response.

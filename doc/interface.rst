@@ -507,7 +507,8 @@ response was lost              QP's last four atomics, and dropped silently afte
 Retried READ                   Executed again. It may return newer data than the original,
                                including writes that arrived after the original (section 10.2).
 Two READs of one QP            Answered in PSN order. Their packets never interleave.
-READs of two QPs               Their packets interleave at packet boundaries in any order (free).
+READs of two QPs               Their packets take turns, one packet each, once the first packet of
+                               each has waited as section 11.1 gives.
 FLUSH and a later READ of the  The READ response follows the FLUSH response. The READ returns the
 same QP                        writes the FLUSH covered, whatever the placement type.
 Register write to a QP         The pending atomic still executes once. Whether its response is
@@ -543,5 +544,5 @@ power failure                  section 4.2 is met.
 Register read and a counter    The read returns the count of every event before the cycle after the
 event in the same cycle        bus accepts the read, and a later read counts the rest.
 ARP request and responses      The ARP reply and responses are taken in turn by the egress.
-Responses of different QPs     Interleaved at packet boundaries in any order (free).
+Responses of different QPs     Interleaved at packet boundaries, with the waits of section 11.1.
 ============================== =====================================================================

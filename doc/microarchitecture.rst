@@ -252,9 +252,11 @@ response entry. The queue's ready and its job-present flag are registers,
 loaded from the next pointers, so neither the sequencer nor the read engine
 sees the pointer arithmetic of the other side.
 
-A job is eligible when the retired sequence has reached ``wait_seq`` and no
-older job of the same QP is still fetching. Eligible jobs take turns, one
-packet each, so a long READ of one QP does not hold back a READ of another.
+A job is eligible when the retired sequence has reached ``wait_seq``, its
+response entry is the oldest of its QP and no older job of the same QP is
+still fetching. Eligible jobs take turns, one
+packet each, so a READ of one QP is fetched after at most one packet of
+each other job, however long their READs are.
 A packet is fetched only when the read return FIFO has room for all of its
 words, counted from the words already reserved and not yet consumed.
 

@@ -117,8 +117,10 @@ The jobs that may fetch take turns, one packet each. The job after the one
 served last is tried first and the one served last is tried last. A short
 READ of one QP is therefore fetched after at most one packet of each other
 job, however long their READs are, and it is presented behind the packets
-already fetched, which the return FIFO limits to 1,024 words (beadwork-rnic
-Design Review, DR-1 and DR-2).
+already fetched, at most four of 1,024 bytes and at most 16 in all (section
+4.3, and beadwork-rnic Design Review, DR-1 and DR-2). The wait that this
+gives at the port is stated in the beadwork-rnic Specification, section
+11.1.
 
 4 Packets and Fetches
 =====================
@@ -191,9 +193,9 @@ late. A fetch that reuses freed entries must still cross to the SRAM clock
 and be read before its words arrive, which takes longer than the read
 pointer's crossing, so the channel's write side never sees the FIFO full. A
 cancelled fetch is answered with fewer entries than it
-reserved, so the count only errs high. The return FIFO holds three full
-packets of a long READ, 258 + 256 + 256 = 770 words, and a fourth would need
-1,026.
+reserved, so the count only errs high. The return FIFO holds four packets
+of 1,024 bytes, 4 × 256 = 1,024 words. When one of them is the first packet
+of a READ whose offset is not zero, it takes 258 words and only three fit.
 
 The packet queue holds 16 fetched packets that have not yet been streamed,
 and a fetch also waits for a free entry there. The queue bounds the READs

@@ -519,17 +519,32 @@ message is a WRITE LAST or ONLY, a FLUSH, a READ or an atomic. A NAK is an
 ACKNOWLEDGE with the syndrome of section 3 and the PSN of the packet that
 caused it, except that a PSN sequence error carries the expected PSN.
 
-Responses of one QP leave in PSN order. Responses of different QPs may leave
-in any order, and the egress interleaves them at packet boundaries, so a
-long READ response of one QP never holds back another QP. An ACK, NAK or
+Responses of one QP leave in PSN order. The egress interleaves the
+responses of different QPs at packet boundaries, so a long READ response of
+one QP holds back another QP only by the waits given below. An ACK, NAK or
 ATOMIC ACKNOWLEDGE waits only for the earlier responses of its own QP.
 A frame is started only when the whole of it fits in the port's transmit
 FIFO. Once it is ready, a response that is not a READ packet waits only for
 the frames already in that FIFO, the frame being built and one response
 staged for the builder, which with READ packets of 1,024 bytes is at most
-five READ packets of other QPs, and an ARP reply at most four. READ responses of different QPs
-take turns, one packet each. A
-queued ACK may be merged into a later ACK of the same QP that has not been
+five READ packets of other QPs, and an ARP reply at most four.
+
+READ responses of different QPs take turns, one packet each. The READ
+packets of a lane leave in the order of their fetches, so the first packet
+of a READ also waits for the READ packets of other QPs fetched before it. A
+READ may be fetched once it is released (section 10.1), every earlier
+response of its QP has left, and it is one of the four READs that the lane
+fetches at once. The packets fetched ahead of its first are then those that
+the lane holds fetched and not yet written to the transmit FIFO, at most 16
+and at most four of 1,024 bytes, and at most one packet of each other READ
+being fetched. With READ packets of 1,024 bytes, the transmit FIFO and the
+frame being built hold at most four more, so the first packet follows at
+most eight READ packets of other QPs and one more for each other READ being
+fetched, at most 11 in all. With shorter READ packets it follows at most 19
+READ packets of other QPs besides the frames already in the transmit FIFO.
+From its second packet on, the READ takes turns with the others.
+
+A queued ACK may be merged into a later ACK of the same QP that has not been
 sent, because an ACK acknowledges every earlier packet. An ACK is never
 merged across a FLUSH, READ or atomic response. A lane holds up to 32
 responses, a READ holding its entry until its last packet has left. When
@@ -789,6 +804,6 @@ shortens the requester's recovery.
 
 Every request type of section 3 is served, and the responses of section 11
 are built. The response queue sends every ACK as its own frame and merges
-none, which section 11.1 allows. The sequencer takes no request while its
-four READ jobs are all in use, so a burst of long READs also holds back
-later writes of the lane for as long as the first of them fetches.
+none, which section 11.1 allows. A lane fetches four READs at once, and
+later READs wait in a queue of 32 jobs while the lane goes on taking
+WRITEs.

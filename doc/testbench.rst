@@ -1086,7 +1086,9 @@ an unchecked result, and the pair is unchecked until a WRITE covers it.
 The flush wait check counts a response's wait behind frames of other QPs
 as queueing and does not fail on it. The bound of section 11.1 of the
 beadwork-rnic Specification on that wait is checked by
-``top_read_answers`` (section 6.6) alone.
+``top_read_answers`` (section 6.6) alone. The wait that the same section
+gives for the first packet of a READ behind the READ packets of other QPs
+fetched before it is checked by no scenario and no unit bench.
 
 No scenario releases a READ while an earlier response of its own QP still
 waits for its placement or result. A READ waits until every write

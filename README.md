@@ -337,3 +337,11 @@ Weaknesses and doubts:
     twelve rows builds the bench that catches it on its own copy of the
     design, and F011 and F012 build the whole top-level bench for the flush
     wait check. The 34 short scenarios take 12.6 minutes.
+36. The first packet of a READ waits for the READ packets of other QPs
+    fetched before it, because a lane sends its READ packets in fetch
+    order. The beadwork-rnic Specification, section 11.1, bounds that wait
+    at 11 packets of 1,024 bytes, up to about 98 µs of wire time, from the
+    read engine's return FIFO (four such packets), its round robin (one
+    packet of each of three other READs) and the transmit FIFO with the
+    frame being built (four). The bound is derived from those sizes alone,
+    and no scenario or unit bench checks it.
